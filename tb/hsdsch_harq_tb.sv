@@ -30,6 +30,7 @@ module hsdsch_harq_tb;
   localparam int  BURST_MOST      = 48;
   localparam int  TRIPLE_LEAST    = 5;
   localparam int  TRIPLE_LIMIT    = 12;
+  localparam int  READ_LEAST      = 19;
   localparam int  DRAIN_BLOCK     = 7400;
   localparam int  DRAIN_MARGIN    = 100;
   localparam real DMD_PERIOD      = 16.276;
@@ -694,6 +695,10 @@ module hsdsch_harq_tb;
 
   // The lower bound is five cycles, not the six of a line's path, because a leading position
   // with no LLR needs only its IR word (read with the first line, ready four cycles later).
+  // Reception ends only once the last beat is written, so the first TTI-buffer read waits for
+  // that write. Counted up to where the figure starts, the path is one clk_dmd edge into the
+  // intake FIFO, three pointer synchronizer stages, the pop, the six-stage read-modify-write, the
+  // end of reception, four cycles to drain_start, the request and two cycles to the macro.
   task automatic check_first_triple(input int seq, input int figure);
     int window;
     window = figure_window[seq];
@@ -708,6 +713,9 @@ module hsdsch_harq_tb;
     end else if (figure < TRIPLE_LEAST || figure > window) begin
       fail($sformatf("seq %0d: first-triple figure %0d outside %0d to %0d cycles", seq, figure,
                      TRIPLE_LEAST, window));
+    end else if (window - figure < READ_LEAST) begin
+      fail($sformatf("seq %0d: first TTI-buffer read %0d cycles after the last beat, below %0d",
+                     seq, window - figure, READ_LEAST));
     end
     if (figure > TRIPLE_LIMIT) begin
       fail($sformatf("seq %0d: first-triple figure %0d over the limit of %0d cycles", seq, figure,

@@ -553,6 +553,16 @@ def reset_dmd():
     case.commit(first)
     case.tti_count()
 
+    # Reset while idle, and a TTI start on the third edge after release, which is still dropped
+    case.note("rst_dmd_n while idle, dmd_tti_start on the third clk_dmd edge after release")
+    case.emit("dmd_reset", 8)
+    case.send(stray, PACE_BURST, delay=2)
+    case.emit("dmd_release")
+    case.emit("wait_sent")
+    case.emit("idle", 100)
+    case.read(COMPLETION, 0)
+    case.tti_count()
+
     # Normal operation
     case.tti(0, 1000, 1, 2, 3, False, order="reverse")
     case.tti_count()

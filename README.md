@@ -37,7 +37,7 @@ and commit named in each row; the run records are in `runs/`.
 | First triple after the first TTI-buffer read | 12 cycles | 10 (largest of the runs) | bench, `43f881e` | met on RTL |
 | Bench runs on RTL | 12 of 12 pass | 12 of 12 | `make bench`, `43f881e` | met |
 | Line and branch coverage | 90% each | pass | CI dry run, `d993c06` | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | pass (7 survivors listed below) | CI dry run, `d993c06` | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (5 survivors listed below) | mutants run on the RTL of `d023830` with the tests of this commit | met |
 | Gate-level bench on the synthesized netlist | 12 runs, 3 random starts and all ones | pass | r05, `c404b66` | met (synthesis only) |
 | Equivalence, structure, crossings | pass | 6/6, 7/7, 9/9 on the placed netlist | r05, `c404b66` | met early (not routed) |
 | Cells after synthesis | planned 35,000, ceiling 70,000 | 62,309 at 3 lanes, 71,828 at 4 | r01 | within ceiling |
@@ -62,12 +62,25 @@ Known weaknesses:
 
 * Icarus Verilog 13 cannot compile several units as written, so the
   four-state simulation runs the RTL as Yosys elaborates it.
-* Mutant survivors: the reset bypass under test_mode (15), the combiner's
-  last-word fill compare (25, proved equivalent in an earlier draw), the
-  read-out's first-read flag (27, proved equivalent in an earlier draw), the
-  readiness cap of 15 (29, equivalent at three lanes), the issuer's setup
-  flag reset (96), a parameter-unit state match (101) and the intake's empty
-  flag (102).
+* Mutant survivors: `signoff run --only lock,design,bench,mutants` with the
+  default draw catches 27 of 30 mutants over all modules and 18 of 20 in
+  control logic, up from 26 and 17. Two former survivors now fail the bench.
+  The dmd reset synchronizer passing its raw pin in functional mode (15)
+  takes a `dmd_tti_start` on the third clk_dmd edge after rst_dmd_n rises,
+  which run reset_dmd sends and expects dropped. The intake ending reception
+  before its last write (102) lets the first TTI-buffer read come sooner than
+  the 19 cycles after the last beat that the bench now requires. Five
+  survivors remain, each shown from the RTL to change no output, by
+  reasoning and not by the tool's proof. The combiner's last-word fill
+  compare (25) is gated by an assembly fill of 6, and the fill never exceeds
+  5. The read-out's first-read flag (27) matters only at the first read of a
+  drain, because the first-triple count ignores every later one. The
+  readiness cap (29) becomes 7, still above the largest take at up to six
+  lanes. A stale issuer setup flag after a core reset (96) starts the issuer
+  with no positions left, so nothing issues before the next drain_start
+  reloads it. The parameter unit's extra gap_p1 write (101) comes only from
+  a division that a new start abandoned, and gap_p1 is rewritten before its
+  one use.
 * The first-triple figure is the block's own count read from the completion
   report; the bench bounds it by the port timing but cannot see the first
   TTI-buffer read.
