@@ -24,7 +24,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all sram-views synth floorplan place global-place cts global-route route finish final \
+.PHONY: all sram-views stamps synth floorplan place global-place cts global-route route finish final \
         stage-report ci-place check-floorplan early clean-flow model-check cases cases-check bench ci
 
 all: place
@@ -33,40 +33,44 @@ all: place
 # Run-time views
 # ----------------------------------------------------------------------------
 
-sram-views: $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-
-$(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef: scripts/sram_views.py
+# The views are written afresh on every call but keep their dates when
+# unchanged. The stamps then clear the results of every stage whose inputs
+# changed in content, and date the rest after the checkout.
+sram-views:
 	python3 scripts/sram_views.py $(SRAM_VIEWS)
+
+stamps: sram-views
+	NUM_CORES=$(NUM_CORES) python3 scripts/flow_stamps.py $(RESULTS)
 
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
 
-synth: sram-views
+synth: stamps
 	$(ORFS) synth
 
-floorplan: sram-views
+floorplan: stamps
 	$(ORFS) floorplan
 
-global-place: sram-views
+global-place: stamps
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
-place: sram-views
+place: stamps
 	$(ORFS) place
 
-cts: sram-views
+cts: stamps
 	$(ORFS) cts
 
-global-route: sram-views
+global-route: stamps
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
-route: sram-views
+route: stamps
 	$(ORFS) route
 
-finish: sram-views
+finish: stamps
 	$(ORFS) finish
 
-final: sram-views
+final: stamps
 	$(ORFS) $(RESULTS)/6_final.gds
 
 # Clock and slack figures of one stage, for example REPORT_STAGE=4_cts
@@ -153,3 +157,26 @@ scan-shift:
 
 clock-check:
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_DIR=$(BUILD)/clock bash scripts/clock_check.sh
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds to GDS, runs the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff_all.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the final database for chip integration, in build/handoff.
+# HANDOFF_ESTIMATE=1 accepts a placed 6_final.odb for trials, with estimated
+# parasitics and no GDS.
+HANDOFF_ESTIMATE ?= 0
+
+.PHONY: handoff
+handoff:
+	HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(BUILD)/handoff/$(FLOW_VARIANT) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) \
+	  ORFS_COMMAND="$(ORFS)" bash scripts/handoff.sh

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
+source $::env(HARQ_FLOW_DIR)/clock_regions.tcl
 
 # conb_1 beside some cells breaks npc.2, so it keeps one site clear
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -58,13 +59,26 @@ foreach {branch name input output} $branches {
 }
 
 # ----------------------------------------------------------------------------
+# Test mux at the clock pin
+# ----------------------------------------------------------------------------
+
+# Placement pulls the mux toward its loads, and the port's driver then sees
+# the whole way there, so the mux goes to the pin
+set port_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set port_box [$port_pin getBBox]
+place_near $root [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+utl::info FLW 935 [format "clk_core mux placed at %.1f %.1f" \
+  [expr {[lindex [inst_center $root] 0] / double($dbu)}] [expr {[lindex [inst_center $root] 1] / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Trunk buffers
 # ----------------------------------------------------------------------------
 
 # Each branch is a chain of clkbuf_16 from beside the mux, along an L that
 # keeps clear of the SRAMs. Every chain has as many stages as the longest
-# needs at one per 1,400 um, spread evenly over its own length.
-set spacing [expr {1400 * $dbu}]
+# needs at one per HARQ_TRUNK_SPACING um, spread evenly over its own length.
+set spacing [expr {$::env(HARQ_TRUNK_SPACING) * $dbu}]
 set start_x [[$root getBBox] xMax]
 set start_y [[$root getBBox] yMin]
 foreach iterm $end_pins {
@@ -228,10 +242,23 @@ foreach buffer $trunk_buffers {
 # ----------------------------------------------------------------------------
 
 # The tree builder works only on the nets listed, so the trunk above is left
-# as built. clk_dmd and hclk get their trees from their mux outputs.
+# as built. clk_dmd and hclk get their trees from their mux outputs. With
+# HARQ_CLOCK_TREE = own the clk_core regions get shallow trees of clkbuf_16
+# from clock_regions.tcl, because the builder's trees for the large regions
+# were five to seven levels deep.
 set tree_nets {}
 foreach {branch name input output} $branches {
-  lappend tree_nets [[[$block findInst $name] findITerm $output] getNet]
+  set net [[[$block findInst $name] findITerm $output] getNet]
+  if {$::env(HARQ_CLOCK_TREE) eq "own"} {
+    build_region_tree $net clock_tree_$branch $::env(HARQ_LEAF_SIZE) $::env(HARQ_TREE_FANOUT) \
+      $::env(HARQ_LEAF_BUFFER) sky130_fd_sc_hd__clkbuf_16
+  } else {
+    lappend tree_nets $net
+  }
+}
+if {$::env(HARQ_CLOCK_TREE) eq "own"} {
+  global_connect
+  detailed_placement
 }
 foreach name {u_clocks.u_mux_dmd.u_cell u_clocks.u_mux_hclk.u_cell} {
   lappend tree_nets [[[$block findInst $name] findITerm X] getNet]

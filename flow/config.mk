@@ -104,6 +104,11 @@ export SETUP_SLACK_MARGIN       = 0.0
 export HARQ_PROJECT_DIR       = $(PROJECT_DIR)
 export HARQ_FLOW_DIR          = $(FLOW_DIR)
 export HARQ_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
+export HARQ_CLOCK_TREE       ?= own
+export HARQ_TRUNK_SPACING    ?= 3400
+export HARQ_LEAF_SIZE        ?= 32
+export HARQ_TREE_FANOUT      ?= 13
+export HARQ_LEAF_BUFFER      ?= sky130_fd_sc_hd__clkbuf_16
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_balance.tcl
@@ -134,3 +139,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export USE_FILL   = 0
+
+# The stock metric reports after each stage take minutes at this size and
+# decide nothing; make stage-report gives the clock and slack figures
+export SKIP_REPORT_METRICS = 1

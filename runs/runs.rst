@@ -18,10 +18,11 @@ r04    placement           -1.86     -28.81    n/a     n/a        n/a    n/a    
 r05    placement           -0.73     -9.76     n/a     n/a        n/a    3.559 mm2       setup met; recovery left
 r06    global route (r03)  -0.002    n/a       0.051   12,925     n/a    n/a             floorplan blocks routing
 r07    global route (GP)   n/a       n/a       n/a     10         n/a    n/a             spread logic, clear channels
+r08    tree trials (ck)    n/a       n/a       n/a     n/a        n/a    n/a             own shallow trees, mux at pin
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r02_drain_hiccups.rst``, ``r03_placement_three_lanes.rst``,
 ``r04_placement_window.rst``, ``r05_placement_current_rtl.rst``,
 ``r06_clock_tree_and_global_route.rst``, ``r05_logic_checks.rst``,
-``r07_routability.rst``.
+``r07_routability.rst``, ``r08_clock_trials.rst``.

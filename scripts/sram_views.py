@@ -15,6 +15,17 @@ GATE_AREA = "0.06"
 out_dir = sys.argv[1]
 os.makedirs(out_dir, exist_ok=True)
 
+
+# Unchanged views keep their dates, so the flow does not rerun for them
+def write_view(path, text):
+    if os.path.exists(path):
+        with open(path) as current:
+            if current.read() == text:
+                return
+    with open(path, "w") as target:
+        target.write(text)
+
+
 # Liberty without the 0.04 ns pin limit
 lib_name = f"{MACRO}_TT_1p8V_25C.lib"
 with open(os.path.join(KIT, "lib", lib_name)) as source:
@@ -22,8 +33,7 @@ with open(os.path.join(KIT, "lib", lib_name)) as source:
 liberty, removed = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", liberty, flags=re.M)
 if removed == 0:
     sys.exit(f"{lib_name}: no pin limit of 0.04 ns found")
-with open(os.path.join(out_dir, lib_name), "w") as target:
-    target.write(liberty)
+write_view(os.path.join(out_dir, lib_name), liberty)
 
 # LEF with a gate area on every input pin
 with open(os.path.join(KIT, "lef", f"{MACRO}.lef")) as source:
@@ -31,7 +41,6 @@ with open(os.path.join(KIT, "lef", f"{MACRO}.lef")) as source:
 lef, added = re.subn(r"(\n(\s*)DIRECTION INPUT ;)", rf"\1\n\2ANTENNAGATEAREA {GATE_AREA} ;", lef)
 if added == 0:
     sys.exit(f"{MACRO}.lef: no input pins found")
-with open(os.path.join(out_dir, f"{MACRO}.lef"), "w") as target:
-    target.write(lef)
+write_view(os.path.join(out_dir, f"{MACRO}.lef"), lef)
 
 print(f"{out_dir}: {removed} pin limits removed, {added} input pins given a gate area")

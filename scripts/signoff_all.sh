@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh
+# Full rebuild, sign-off run and own checks
+# ============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+variant=${FLOW_VARIANT:-base}
+results=build/flow/results/sky130hd/hsdsch_harq/$variant
+final=$results/6_final.odb
+out=build/signoff/hsdsch_harq
+log_dir=build/signoff_all
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL (log in $log_dir/$name.log)"
+  fi
+  tail -3 "$log_dir/$name.log"
+}
+
+# Layout and sign-off. Only SIGNOFF PASS counts, so an open item fails the step
+step flow     make final FLOW_VARIANT="$variant"
+step signoff  bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$variant --out $out -j 4 \
+  | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+
+# Own checks on the final database; clock figures use the parasitics that
+# the sign-off run extracted
+step xcheck          make xcheck
+step scan-shift      make scan-shift FLOW_VARIANT="$variant" SCAN_ODB="$final"
+step clock-check     make clock-check FLOW_VARIANT="$variant" CLOCK_ODB="$final" \
+  CLOCK_SPEF_SS="$out/parasitics/slow.spef" CLOCK_SPEF_FF="$out/parasitics/fast.spef"
+step floorplan-check make check-floorplan FLOW_VARIANT="$variant" CHECK_ODB="$final"
+
+echo "signoff-all: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
