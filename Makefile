@@ -40,7 +40,7 @@ sram-views:
 	python3 scripts/sram_views.py $(SRAM_VIEWS)
 
 stamps: sram-views
-	NUM_CORES=$(NUM_CORES) python3 scripts/flow_stamps.py $(RESULTS)
+	python3 scripts/flow_stamps.py $(RESULTS)
 
 # ----------------------------------------------------------------------------
 # Flow stages

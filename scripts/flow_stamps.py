@@ -49,7 +49,6 @@ CONFIG_SECTIONS = {
 
 # Settings that the Makefile or a caller may give on the command line
 SETTINGS = {
-    "synth": ["NUM_CORES"],
     "place": ["GPL_TIMING_DRIVEN"],
     "cts": ["HARQ_CLOCK_TREE", "HARQ_TRUNK_SPACING", "HARQ_LEAF_SIZE", "HARQ_TREE_FANOUT", "HARQ_LEAF_BUFFER"],
 }
