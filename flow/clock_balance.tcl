@@ -95,11 +95,12 @@ for {set round 0} {$round < 6} {incr round} {
     set cells [concat [lrepeat $slow sky130_fd_sc_hd__clkdlybuf4s50_2] [lrepeat $fast sky130_fd_sc_hd__clkbuf_4]]
     foreach master $cells {
       set net    [$pin getNet]
-      set index  [dict incr delay_stages $branch]
+      dict incr delay_stages $branch
+      set index  [dict get $delay_stages $branch]
       set buffer [new_buffer $master clock_delay_${branch}_$index]
       place_near $buffer $x $y
       $pin disconnect
-      set feed [odb::dbNet_create $block clock_delay_${branch}_$index]
+      set feed [odb::dbNet_create $block clock_delay_${branch}_${index}_net]
       $feed setSigType CLOCK
       $pin connect $feed
       [$buffer findITerm A] connect $feed

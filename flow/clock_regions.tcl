@@ -63,7 +63,7 @@ proc build_region_tree {root_net prefix leaf_size fanout leaf_master master} {
       set name   ${prefix}_l${level}_$index
       set buffer [new_buffer $cell $name]
       place_near $buffer $x $y
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       [$buffer findITerm X] connect $net
       foreach item $group {
@@ -95,7 +95,7 @@ proc build_region_tree {root_net prefix leaf_size fanout leaf_master master} {
   set name   ${prefix}_root
   set buffer [new_buffer $master $name]
   place_near $buffer $x $y
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach item $items {

@@ -105,7 +105,7 @@ foreach {branch name input output} $branches {
     set buffer [new_buffer sky130_fd_sc_hd__clkbuf_16 clock_trunk_${branch}_$stage]
     place_near $buffer $x $y
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_trunk_${branch}_$stage]
+    set net [odb::dbNet_create $block clock_trunk_${branch}_${stage}_net]
     [$buffer findITerm X] connect $net
     lappend trunk_nets $net
     lappend trunk_buffers $buffer
@@ -155,7 +155,7 @@ foreach {branch name input output} $branches {
     place_near $buffer $x $y
     $end disconnect
     [$buffer findITerm A] connect $net
-    set pad [odb::dbNet_create $block clock_trunk_${branch}_pad$stage]
+    set pad [odb::dbNet_create $block clock_trunk_${branch}_pad${stage}_net]
     [$buffer findITerm X] connect $pad
     $end connect $pad
     estimate_parasitics -placement
