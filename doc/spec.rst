@@ -649,38 +649,52 @@ to at most 4.9 ns, which still leaves 13.333 - 0.400 - 4.9 = 8.0 ns.
 7.6 Trunk and trees as built
 ----------------------------
 
-The trunk is built on the placed database ahead of the tree builder, in the
-steps below.
+The trunk and the clk_core trees are built on the placed database by the
+flow's own clock hooks, in the steps below.
 
-#. Each gate and the free-branch buffer is placed in the row position nearest
-   the centroid of its own sinks.
+#. The test mux is placed at the clk_core pin, and each gate and the
+   free-branch buffer in the row position nearest the centroid of its own
+   sinks.
 #. Each branch gets a chain of ``clkbuf_16`` buffers from beside the test mux
    to its gate, laid along an L whose corner is chosen to cross the fewest
-   macros. Every branch has the same number of buffers, one per 1,400 um of
+   macros. Every branch has the same number of buffers, one per 3,400 um of
    the longest branch, spread evenly over its own length. The longest branch
-   of run r06 (output, 2,720 um) gives two buffers per branch.
+   is shorter than 3,400 um, so each branch has one buffer.
 #. The balance step puts delay cells in front of each early branch end, the
    slowest that keeps the branch within 0.05 ns past the latest, until the
-   branch arrives within 0.1 ns of the latest at ss. After legalization the latest
-   branch's delay cell is swapped for a faster one until all arrivals lie
-   within 0.2 ns.
+   branch arrives within 0.1 ns of the latest at ss. After legalization the
+   latest branch's delay cell is swapped for a faster one until all arrivals
+   lie within 0.2 ns.
 #. The trunk nets carry a rule of double width and double spacing (0.60 um)
    on met3 and met4. The gates, trunk buffers and delay cells are fixed and
    kept from later repair.
+#. Each region's sinks, SRAM clock pins included, are split by recursive
+   bisection along the longer side of their bounding box into leaves of at
+   most 32 sinks. Each leaf gets a ``clkbuf_16`` at its centroid. The leaf
+   buffers are grouped the same way, at most 13 to a buffer, until one level
+   has no more than 13 buffers. One root ``clkbuf_16`` beside the gate drives
+   that level.
 
-The tree builder then builds a tree from each gate output and from the clk_dmd
-and hclk mux outputs, and leaves the trunk as built. It uses ``clkbuf_4``,
-``clkbuf_8`` and ``clkbuf_16``, with clusters of at most 20 sinks within
-100 um, and applies no routing rule of its own.
+The tree builder (TritonCTS) builds the clk_dmd and hclk trees from their mux
+outputs and leaves the clk_core trunk and trees as built. It builds no
+clk_core tree because its trees of run r06 were five to seven levels deep,
+and because a gate cell that drives a spread top level directly gave slews of
+over 4 ns (run r08).
 
-The tree builder gives the SRAM clock pins shallow trees of their own, which
-arrive up to 2 ns before the registers. Each SRAM clock pin is therefore moved
-to the nearest leaf net of its region's register tree. A region whose sinks
-arrive early then gets delay cells (``clkdlybuf4s50_2``, about 1.5 ns) or
-``clkbuf_4`` stages (about 0.2 ns) at its gate output, until the midpoint of
-its insertion range lies within 0.1 ns of the latest region's. The constraints
-are read again, so that the port budgets count from the mean register arrival
-of the built tree, and timing repair follows.
+Leaves near their region's root arrive up to 1 ns before the far ones. Each
+leaf buffer whose latest sink is more than 0.1 ns before the region's latest
+leaf gets delay cells at its input (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
+``clkdlybuf4s15_2`` or ``clkbuf_2``, about 0.95, 0.52, 0.39 and 0.21 ns at ss),
+chosen in up to three rounds. A region whose sinks still arrive early then
+gets delay cells (``clkdlybuf4s50_2``, about 1.5 ns) or ``clkbuf_4`` stages
+(about 0.2 ns) at its gate output, until the midpoint of its insertion range
+lies within 0.1 ns of the latest region's.
+
+The constraints are then read again, so that the port budgets count from the
+mean register arrival of the built tree. From here on the flow frees
+``scan_en``, which the func constraints hold at 0, so that the resizer
+buffers its net of about 8,200 loads and repairs hold on the scan paths with
+the functional clocks, whose trees scan_clk shares. Timing repair follows.
 
 7.7 Measured clock figures
 --------------------------

@@ -58,6 +58,116 @@ foreach {branch name input output} $branches {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# Leaves near their region's root arrive up to 1 ns before the far ones. Each
+# early leaf buffer gets delay cells at its input until its latest sink lies
+# within 0.1 ns of the region's latest leaf. The delay of each cell is
+# measured once, on the first early leaf, and the cells for all leaves are
+# then chosen from that table in one pass a round.
+proc leaf_latest {buffer} {
+  set latest 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set latest [expr {max($latest, [clock_arrival [iterm_name $iterm] slow max])}]
+    }
+  }
+  return $latest
+}
+
+proc leaf_pad {buffer master name} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set net   [$input getNet]
+  set pad   [new_buffer $master $name]
+  place_near $pad {*}[inst_center $buffer]
+  $input disconnect
+  [$pad findITerm A] connect $net
+  set feed [odb::dbNet_create $block ${name}_net]
+  $feed setSigType CLOCK
+  [$pad findITerm X] connect $feed
+  $input connect $feed
+  return $pad
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tree_([a-z]+)_l0_\d+$} [$inst getName] -> branch]} {
+    dict lappend leaf_buffers $branch $inst
+  }
+}
+set pad_masters {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+}
+set_propagated_clock [all_clocks]
+set pad_delays {}
+set leaf_pads  0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set early {}
+  dict for {branch buffers} $leaf_buffers {
+    set latest {}
+    foreach buffer $buffers {
+      dict set latest $buffer [leaf_latest $buffer]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+    dict for {buffer time} $latest {
+      if {$target - $time > 0.1} {
+        lappend early [list $buffer [expr {$target - $time}]]
+      }
+    }
+  }
+  utl::info FLW 952 [format "leaf balance round %d: %d leaves more than 0.1 ns early" $round [llength $early]]
+  if {![llength $early]} {
+    break
+  }
+
+  if {![llength $pad_delays]} {
+    set buffer [lindex $early 0 0]
+    set before [leaf_latest $buffer]
+    set pad [leaf_pad $buffer [lindex $pad_masters 0] clock_leaf_pad_probe]
+    foreach master $pad_masters {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      lappend pad_delays $master [expr {[leaf_latest $buffer] - $before}]
+    }
+    set input [$buffer findITerm A]
+    set feed  [$input getNet]
+    set net   [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $feed
+    $input connect $net
+    utl::info FLW 953 "leaf pad delays at ss: $pad_delays"
+  }
+
+  foreach entry $early {
+    lassign $entry buffer short
+    while {$short > 0.1} {
+      set chosen ""
+      foreach {master delay} $pad_delays {
+        if {$delay <= $short + 0.05} {
+          set chosen $master
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        break
+      }
+      set pad [leaf_pad $buffer $chosen clock_leaf_pad_$leaf_pads]
+      set_dont_touch [get_cells [$pad getName]]
+      incr leaf_pads
+      set short [expr {$short - [dict get $pad_delays $chosen]}]
+    }
+  }
+  global_connect
+  detailed_placement
+}
+utl::info FLW 954 "leaf balance added $leaf_pads delay cells"
+
+# ----------------------------------------------------------------------------
 # Regional delay
 # ----------------------------------------------------------------------------
 
@@ -117,9 +227,6 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
 }
 
-foreach {branch name input output} $branches {
-  set_dont_touch [get_cells $name]
-}
 
 # ----------------------------------------------------------------------------
 # Port budgets from the built tree
@@ -132,8 +239,15 @@ set here [pwd]
 cd $::env(HARQ_PROJECT_DIR)
 source $::env(HARQ_SDC_FILE)
 cd $here
+
+# The func constraints hold scan_en at 0, which keeps the resizer off its
+# 8,000-load net and off the shift paths. The flow frees it from here on, so
+# that the net is buffered and the scan paths get hold repair with the
+# functional clocks, whose trees scan_clk shares.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design_helper
 
 utl::report "Slack before repair"
 clock_slack_report
@@ -143,7 +257,10 @@ clock_slack_report
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
-detailed_placement
+
+# Repair buffers on wires across the arm's blocked end need the placement
+# stage's reach to find a row
+detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 estimate_parasitics -placement
 

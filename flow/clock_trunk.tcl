@@ -202,10 +202,11 @@ foreach buffer $trunk_buffers {
 }
 
 # Legalising moves the delay cells off their gates, which slows the weak
-# ones. The latest branch then takes a faster cell, never a wider one.
+# ones. The latest branch then takes a faster cell, never a wider one, its
+# last delay cell first, until all arrivals lie within 0.2 ns.
 set_propagated_clock [get_clocks clk_core]
 estimate_parasitics -placement
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   set arrivals {}
   foreach {branch name input output} $branches {
     dict set arrivals $branch [clock_arrival "$name/$input" slow max]
@@ -216,15 +217,19 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
   set pads [lsearch -all -inline -glob [lmap buffer $trunk_buffers {$buffer getName}] clock_trunk_${late}_pad*]
-  if {![llength $pads]} {
+  set stepped 0
+  foreach pad [lreverse [lsort -dictionary $pads]] {
+    set buffer [$block findInst $pad]
+    set size   [lsearch $delays [[$buffer getMaster] getName]]
+    if {$size >= 0 && $size < [llength $delays] - 1} {
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $delays [expr {$size + 1}]]]
+      set stepped 1
+      break
+    }
+  }
+  if {!$stepped} {
     break
   }
-  set buffer [$block findInst [lindex [lsort -dictionary $pads] end]]
-  set size   [lsearch $delays [[$buffer getMaster] getName]]
-  if {$size < 0 || $size == [llength $delays] - 1} {
-    break
-  }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $delays [expr {$size + 1}]]]
 }
 
 foreach {branch name input output} $branches {

@@ -127,6 +127,10 @@ export TNS_END_PERCENT        = 20
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+# No resizer repair after global routing. Its legalization has only the
+# default reach, which cannot place repair buffers on wires across the arm's
+# blocked end (DPL-0036), and the tree step's repair leaves setup and hold met
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
 # Antenna repair runs in the hook above, with a margin
 export MAX_REPAIR_ANTENNAS_ITER_GRT =

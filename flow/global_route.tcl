@@ -14,3 +14,9 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
+# The gates stay fixed in place, but must not be dont_touch, because repair
+# then cannot buffer their enable nets (RSZ-3006)
+foreach gate {intake readout combine output} {
+  unset_dont_touch [get_cells u_clocks.u_gate_$gate.u_cell]
+}

@@ -51,9 +51,17 @@ regions need, since their sinks span most of the die. The balance then
 delays the small regions to the large ones. The combine region spreads by
 0.96 ns, most of it in one leaf whose sinks lie in four IR banks.
 
+A leaf balance step was added after these trials. On the timing-driven
+placement of the current flow (variant ``base``) it put 368 delay cells in
+front of the 233 leaves that arrived more than 0.1 ns before their region's
+latest, and the regional balance then brought clk_core to 5.90-6.35 ns with
+a skew of 0.445 ns at ss (placement parasitics, before timing repair). The
+delay cells measured at ss on the first early leaf were 0.95 ns
+(``clkdlybuf4s50_2``), 0.52, 0.39 and 0.21 ns (``clkbuf_2``).
+
 The flow now uses t9's settings (one trunk stage per 3,400 um, 32 sinks a
 leaf, fanout 13). None of the trials meets the specification's 3.5 ns
-insertion or 0.6 ns skew at ss; the best insertion is 6.17 ns and the best
-skew 0.75 ns. Not tried yet: leaves that weigh SRAM clock pins, a spine that
+insertion at ss; the best is 6.17 ns. With the leaf balance the skew meets
+the 0.6 ns limit before repair and routing. Not tried yet: leaves that weigh SRAM clock pins, a spine that
 brings the trunk into the two large regions, and timing repair or routing of
 any trial.

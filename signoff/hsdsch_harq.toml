@@ -6,6 +6,9 @@
 include = ["signoff/hsdsch_harq.limits.toml", "signoff/hsdsch_harq.power.toml"]
 design  = "design.json"
 
+# 110,000 instances on a 3 mm die: every tool gets three times its time-out
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Views from the flow
 # ----------------------------------------------------------------------------
