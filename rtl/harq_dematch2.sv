@@ -51,7 +51,7 @@ module harq_dematch2 import harq_pkg::*; (
   // The last row stays in row_sum and also gives the error step of a group.
   logic [E_W-1:0]                   remainder;
   logic [LANES+1:1][BOUND_W-1:0]    row_sum;
-  logic [BOUND_W-1:0]               bound [LANES][LANES + 1];
+  logic [LANES-1:0][LANES:0][BOUND_W-1:0] bound;
   logic [LANES:1][CNT_W-1:0]        count_base;
   logic                             repeating;
   logic [STEP_W-1:0]                setup_left;

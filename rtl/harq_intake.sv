@@ -248,7 +248,8 @@ module harq_intake import harq_pkg::*; (
   // ==========================================================================
 
   logic [2:0]  position_code;
-  logic [8:0]  position_index;
+  logic [3:0]  position_index;
+  logic [4:0]  position_column;
   logic [15:0] position_llr;
 
   logic [9:0]  interleaver_input;
@@ -272,7 +273,8 @@ module harq_intake import harq_pkg::*; (
   always_ff @(posedge clk) begin
     if (beat_accept) begin
       position_code  <= beat_code;
-      position_index <= beat_index;
+      position_index  <= beat_index[3:0];
+      position_column <= permuted_column(beat_index[8:4]);
       position_llr   <= beat_llr;
     end
   end
@@ -283,8 +285,8 @@ module harq_intake import harq_pkg::*; (
   assign position_ready = ~(position_valid & word_valid & |update_valid);
 
   // Beat m reads output column m / 16 at rows 2 (m % 16) and the row below
-  assign interleaver_input = 10'(position_index[3:0]) * 10'd60
-                           + 10'(permuted_column(position_index[8:4]));
+  assign interleaver_input = 10'(position_index) * 10'd60
+                           + 10'(position_column);
 
   // Bit positions within the code
   always_comb begin

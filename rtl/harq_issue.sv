@@ -57,8 +57,8 @@ module harq_issue import harq_pkg::*; (
 
   // Multiples of e_minus and e_plus are registered at start, so that every
   // threshold below takes one subtraction in the setup cycle
-  logic [WIDE_W-1:0] minus_times [2][1:LANES];
-  logic [WIDE_W-1:0] plus_times  [2][LANES+1];
+  logic [1:0][LANES:1][WIDE_W-1:0] minus_times;
+  logic [1:0][LANES:0][WIDE_W-1:0] plus_times;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -76,8 +76,8 @@ module harq_issue import harq_pkg::*; (
   // Among the next j+1 positions from state e, at least c+1 are punctured
   // when (j+1)*e_minus - c*e_plus >= e. The thresholds are clipped to
   // [0, e_plus] because e always lies in [1, e_plus].
-  logic [E_W-1:0] threshold [2][LANES][LANES];
-  logic [E_W-1:0] offset    [2][LANES+1];
+  logic [1:0][LANES-1:0][LANES-1:0][E_W-1:0] threshold;
+  logic [1:0][LANES:0][E_W-1:0]             offset;
 
   always_ff @(posedge clk) begin
     if (setup) begin

@@ -59,7 +59,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr flops
       lappend members($chain) $inst
       set net [[$inst findITerm SCD] getNet]
-    } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf4s[0-9]+|dlymetal6s[0-9]+s)_[0-9]+$} $master]} {
+    } elseif {[regexp {__(buf|clkbuf|dlygate4sd[0-9]+|clkdlybuf4s[0-9]+|dlymetal6s[0-9]+s)_[0-9]+$} $master]} {
       incr buffers
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
