@@ -3,8 +3,10 @@
 # Antenna repair on the global routes
 # ============================================================================
 
-# A margin of 30% leaves room for the detour that detailed routing adds, so
-# fewer nets need a second repair after it.
-repair_antennas -iterations 5 -ratio_margin 30
+# Jumpers only. With diodes the repair's own legalization failed on 206
+# cells beside the SRAM pin edges (DPL-0036), which stops the flow; the
+# diodes are left to a later step that can legalize with a wider reach.
+# A margin of 30% leaves room for the detour that detailed routing adds.
+repair_antennas -jumper_only -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -132,9 +132,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # blocked end (DPL-0036), and the tree step's repair leaves setup and hold met
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
-# Antenna repair runs in the hook above, with a margin
+# Antenna repair runs in the hook above, with a margin and jumpers only. The
+# repair after detailed routing would insert diodes, whose legalization
+# fails beside the SRAM pin edges, so it is off
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ----------------------------------------------------------------------------
