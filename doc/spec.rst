@@ -642,9 +642,9 @@ gate's trunk arrival (about 1.9 ns) one cycle later. That leaves
 and the gate's setup. The same 1.6 ns difference gives hold its margin. No
 timing exception applies to the enables.
 
-With the arrivals of run r06 (section 7.7) the enable registers launch at
-6.52 to 6.66 ns and the gates capture at 1.77 to 2.26 ns. The difference grows
-to at most 4.9 ns, which still leaves 13.333 - 0.400 - 4.9 = 8.0 ns.
+With the arrivals of run r09 (section 7.7) the enable registers launch at
+6.22 to 6.35 ns and the gates capture at 1.70 to 2.21 ns. The difference grows
+to at most 4.65 ns, which still leaves 13.333 - 0.400 - 4.65 = 8.3 ns.
 
 7.6 Trunk and trees as built
 ----------------------------
@@ -699,44 +699,44 @@ the functional clocks, whose trees scan_clk shares. Timing repair follows.
 7.7 Measured clock figures
 --------------------------
 
-The clock was built in run r06 on the placement of run r03. The figures below
-were measured at ss with placement parasitics, after the trees and the repair
-that follows them. Times are in ns.
+The clock was built in run r09 on the timing-driven placement of the current
+floorplan. The figures below were measured at ss with placement parasitics,
+after the trees, the balance steps and the repair that follows them. Times
+are in ns.
 
 ==============  ======  =============  ==========  ==========  ==========
 Region          Sinks   Trunk arrival  Insertion   Insertion   Spread
                                        min         max
 ==============  ======  =============  ==========  ==========  ==========
-intake          644     1.821          6.233       6.904       0.672
-readout         4,422   1.860          6.064       6.944       0.880
-combine         1,864   2.257          6.117       6.956       0.839
-output          452     2.000          6.250       6.804       0.553
-free branch     48      1.773          6.519       6.662       0.143
-**clk_core**    7,430                  **6.064**   **6.956**   **0.892**
+intake          644     1.701          5.987       6.135       0.148
+readout         4,661   1.934          5.900       6.116       0.216
+combine         1,882   2.211          5.946       6.165       0.219
+output          452     2.190          6.034       6.210       0.176
+free branch     48      1.936          6.215       6.345       0.130
+**clk_core**    7,687                  **5.900**   **6.345**   **0.445**
 ==============  ======  =============  ==========  ==========  ==========
 
-The table below holds these figures to the budget of section 7.4. The build
-misses every one of them.
+The trunk arrivals are those of ``make clock-check`` with the ss corner
+alone; the trunk step, with both corners loaded, saw 1.26 to 1.68 ns. The
+table below holds the figures to the budget of section 7.4.
 
 ==========================================  ===============  ================  ========
-Figure                                      Budget           Run r06           State
+Figure                                      Budget           Run r09           State
 ==========================================  ===============  ================  ========
-Insertion delay                             at most 3.5 ns   6.06 to 6.96 ns   missed
-Skew                                        at most 0.6 ns   0.89 ns           missed
-Test mux and trunk, at the gate clock pins  1.9 ns           1.77 to 2.26 ns   missed
-Window of the trunk arrivals                0.3 ns           0.48 ns           missed
-Gate and regional tree, to every sink       1.6 ns           3.9 to 5.1 ns     missed
+Insertion delay                             at most 3.5 ns   5.90 to 6.35 ns   missed
+Skew                                        at most 0.6 ns   0.445 ns          met
+Test mux and trunk, at the gate clock pins  1.9 ns           1.70 to 2.21 ns   missed
+Window of the trunk arrivals                0.3 ns           0.51 ns           missed
+Gate and regional tree, to every sink       1.6 ns           3.9 to 4.6 ns     missed
 ==========================================  ===============  ================  ========
 
-The regional trees cause most of the miss. The readout region's sinks span
-most of the die, far beyond the 1.7 mm reach of a 1.2 ns tree, so its tree
-has five to seven levels of ``clkbuf_16`` at 0.4 to 0.6 ns each. The balance
-step then delays the smaller regions to the readout region's depth, and in
-run r06 it added a delay cell of about 1.5 ns at the intake, output and free
-branches. The trunk misses narrowly. The combine and output branches arrive
-0.36 ns and 0.10 ns after the 1.9 ns budget, and the output branch is at the
-2.7 mm reach. clk_core closed at -0.002 ns of setup at ss and 0.051 ns of hold
-at ff in the same run.
+The regional trees cause most of the miss. Each ``clkbuf_16`` level costs
+0.45 ns at ss unloaded and 0.8 to 1.0 ns where it drives a millimetre or more
+of wire. The readout and combine regions span most of the die, so their
+trees need three levels under the root, each over long wires, and the
+balance then delays the other regions to them. At ff the insertion is
+2.45 ns, the skew 0.244 ns and the trunk window 0.28 ns. The gate enables
+keep at least 6.1 ns of setup and 1.9 ns of hold slack at both corners.
 
 ===================
 8 Resets
@@ -924,19 +924,23 @@ An L of 0.82 W H = 7.45 mm2 with a box of nearly square aspect gives about
 3.07 by 2.96 mm, which the flow sets as the 3,110 by 3,000 um box above. The
 utilization measured over the L after placement is listed below.
 
-=============================  ==========  ==========  ==========
-Item                           Estimate    Run r03     Run r05
-=============================  ==========  ==========  ==========
-Cells and taps (mm2)           0.51        0.691       0.714
-Macros (mm2)                   2.85        2.845       2.845
-L-shaped core area (mm2)       7.45        7.552       7.552
-Utilization                    45%         46.8%       47.1%
-=============================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==========
+Item                           Estimate    Run r03     Run r05     Run r09
+=============================  ==========  ==========  ==========  ==========
+Cells and taps (mm2)           0.51        0.691       0.714       0.730
+Macros (mm2)                   2.85        2.845       2.845       2.845
+L-shaped core area (mm2)       7.45        7.552       7.552       7.552
+Utilization                    45%         46.8%       47.1%       47.4%
+=============================  ==========  ==========  ==========  ==========
 
-Both runs lie above the target because the cells after repair take 0.69 to
-0.71 mm2 against the 0.51 mm2 estimate. The outline is set again at RTL
-freeze from the measured cell area. At 45%, the area of run r05 would need an
-L-shaped core of 7.91 mm2.
+Run r09's figures are those of its global route, after the clock tree,
+scan-enable buffering and hold repair, and before filler cells. The runs lie
+above the target because the cells after repair take 0.69 to 0.73 mm2
+against the 0.51 mm2 estimate. At RTL freeze the outline is derived again
+from run r09. At 45% the 3.576 mm2 of cells, taps and macros need an
+L-shaped core of 7.946 mm2. With the same aspect and the same notch shares
+this is a box of 3,190 by 3,077 um with a notch of 1,276 by 1,384 um (40% by
+45%), against the 3,110 by 3,000 um box that the flow uses now.
 
 10.2 Notch
 ----------
@@ -953,8 +957,10 @@ Nothing is placed, powered or routed in the notch. It is cut out as follows:
 * The power grid stops short of the obstructions, so no strap and no supply
   pin lies in the notch or on its edges (section 11).
 
-The abstract view of the block must describe the L with an OVERLAP
-obstruction over the notch.
+The sky130hd technology LEF has no OVERLAP layer, so the abstract view
+(``make handoff``) keeps the full box as its size and draws every layer's
+obstruction as an L that leaves the notch open, so that the turbo decoder's
+pins on the notch edges can be reached from it.
 
 10.3 Macro placement
 --------------------
@@ -1434,3 +1440,17 @@ A region needs ceil(N_IR / 6) + 14 words. A process with the whole 19,200 soft
 bits takes 3,214 words, and eight processes of 2,400 soft bits take 414 words
 each, 3,312 in all. The 3,584 words of the IR buffer leave 264 words spare in
 the worst rounding case (section 4.2).
+
+=================
+14 RTL Freeze
+=================
+
+The RTL is frozen. It was last changed in commit 0a8edd7, which declared
+the unpacked register arrays of harq_dematch2 and harq_issue as packed
+arrays and registered the intake's permuted column, so that every flop keeps
+its RTL name through synthesis. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit names it.
+
+The layout of run r09 was built from the RTL before that change. Each of the
+three edited modules was proved equal to its previous version from a zero
+start (ABC ``dprove``), and the bench gives the same figures on both.

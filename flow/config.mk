@@ -127,6 +127,8 @@ export TNS_END_PERCENT        = 20
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+# Capacity kept back on met1 to met4 for detailed routing
+export HARQ_GRT_ADJUSTMENT   ?= 0.20 0.20 0.10 0.10
 # No resizer repair after global routing. Its legalization has only the
 # default reach, which cannot place repair buffers on wires across the arm's
 # blocked end (DPL-0036), and the tree step's repair leaves setup and hold met

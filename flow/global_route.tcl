@@ -10,10 +10,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # script, because the placer inflates cells by the same figures. Higher
 # figures on met1 and met2 (0.45 and 0.35) left the router with overflow all
 # over the core.
-set_global_routing_layer_adjustment met1 0.20
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+foreach layer {met1 met2 met3 met4} adjustment $::env(HARQ_GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The gates stay fixed in place, but must not be dont_touch, because repair
 # then cannot buffer their enable nets (RSZ-3006)

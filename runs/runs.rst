@@ -19,10 +19,11 @@ r05    placement           -0.73     -9.76     n/a     n/a        n/a    3.559 m
 r06    global route (r03)  -0.002    n/a       0.051   12,925     n/a    n/a             floorplan blocks routing
 r07    global route (GP)   n/a       n/a       n/a     10         n/a    n/a             spread logic, clear channels
 r08    tree trials (ck)    n/a       n/a       n/a     n/a        n/a    n/a             own shallow trees, mux at pin
+r09    detailed route      +0.579    n/a       0.043   0          ROUTE  3.576 mm2       leaf balance, scan_en repair
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r02_drain_hiccups.rst``, ``r03_placement_three_lanes.rst``,
 ``r04_placement_window.rst``, ``r05_placement_current_rtl.rst``,
 ``r06_clock_tree_and_global_route.rst``, ``r05_logic_checks.rst``,
-``r07_routability.rst``, ``r08_clock_trials.rst``.
+``r07_routability.rst``, ``r08_clock_trials.rst``, ``r09_base_flow.rst``.

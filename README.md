@@ -10,56 +10,61 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-![Placed layout, cells coloured by unit](runs/layout_place.png)
+![Layout after the clock tree, cells coloured by unit](runs/layout_cts.png)
 
-The picture shows the placed block of run r05: the notch (grey) at the north
-east, the three TTI-buffer macros in the west column, the seven IR banks bent
-around the inner corner, and the cells coloured by unit.
+The picture shows the block of run r09 after the clock tree: the notch
+(grey) at the north east, the three TTI-buffer macros in the west column,
+the seven IR banks bent around the inner corner, and the cells coloured by
+unit.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench, coverage and
-mutant bars, and the block is placed on its L-shaped floorplan with every
-register-to-register path meeting setup at ss. The clock trunk and trees
-were built on an earlier placement (run r06) but miss the insertion, skew
-and balance targets, and global routing did not converge on that placement.
-The floorplan was then changed for routing (run r07: clear macro channels,
-spread logic, a corridor at the notch), and its global placement routes
-globally with almost no overflow, but no repaired, clock-tree or routed
-database of it exists yet. No detailed routing, GDS or whole `signoff run`
-exists. Figures come from the run
-and commit named in each row; the run records are in `runs/`.
+The design is **not signed off**. The RTL is frozen (specification,
+section 14). Figures below name the run and the commit they come from;
+run records are in `runs/`. The layout figures come from run r09, which was
+built by `make` from the RTL as it stood before the freeze commit `0a8edd7`
+(flow hooks of `3b98cdc` and `658d3b2`). The freeze changed only register
+declarations, proved equal module by module, so the next `make` rebuilds the
+layout from the frozen RTL.
+
+ROUTING_STATUS
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Lanes | 3 to 6 | 3 | bench, `43f881e` | met |
-| Drain of a 7,298-bit block | 7,400/3 + 100 = 2,566 cycles | 2,477 | bench workload, `43f881e` | met on RTL |
-| First triple after the first TTI-buffer read | 12 cycles | 10 (largest of the runs) | bench, `43f881e` | met on RTL |
-| Bench runs on RTL | 12 of 12 pass | 12 of 12 | `make bench`, `43f881e` | met |
-| Line and branch coverage | 90% each | pass | CI dry run, `d993c06` | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (5 survivors listed below) | mutants run on the RTL of `d023830` with the tests of this commit | met |
-| Gate-level bench on the synthesized netlist | 12 runs, 3 random starts and all ones | pass | r05, `c404b66` | met (synthesis only) |
-| Equivalence, structure, crossings | pass | 6/6, 7/7, 9/9 on the placed netlist | r05, `c404b66` | met early (not routed) |
-| Cells after synthesis | planned 35,000, ceiling 70,000 | 62,309 at 3 lanes, 71,828 at 4 | r01 | within ceiling |
-| Setup at ss after placement, clk_core / clk_dmd / hclk | within 5% of each period | +0.13 / +5.95 / +3.70 ns | r05, `c404b66` | met |
-| Core reset recovery after placement | no violation | -0.73 ns | r05, `c404b66` | open |
-| Utilization over the L | 45% | 47.1% after repair | r05, `c404b66` | near |
+| Lanes | 3 to 6 | 3 | bench, `0a8edd7` | met |
+| Drain of a 7,298-bit block | 7,400/3 + 100 = 2,566 cycles | 2,477 | bench workload, `0a8edd7` | met on RTL |
+| First triple after the first TTI-buffer read | 12 cycles | 10 (largest of the runs) | bench, `0a8edd7` | met on RTL |
+| Bench runs on RTL | 12 of 12 pass | 12 of 12 | signoff function checks, `0a8edd7` | met |
+| Line and branch coverage | 90% each | 97.95% lines, 97.29% branches | signoff function checks, `0a8edd7` | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (5 survivors listed below) | signoff function checks, `0a8edd7` | met |
+| Equivalence, structure, crossings | pass | 6/6, 7/7, 9/9 on the tree database | r09 (`4_cts`, first attempt), `3b98cdc` | met before routing |
+| Cells after synthesis | planned 35,000, ceiling 70,000 | 66,645 | r09 | within ceiling |
+| Utilization over the L | 45% | 47.4% (cells and taps 0.730 mm2, macros 2.845 mm2, L core 7.552 mm2) | r09 global route | missed; 45% needs a 3,190 x 3,077 um box (spec section 10.1) |
+| Setup at ss / hold at ff after the tree, clk_core | no violation | +0.579 / +0.043 ns (placement parasitics) | r09 | met before routing |
+| clk_core insertion at ss / ff | 3.5 ns | 6.345 / 2.450 ns | `make clock-check` on r09 `4_cts` | missed at ss |
+| clk_core skew at ss / ff | 0.6 ns | 0.445 / 0.244 ns | `make clock-check` on r09 `4_cts` | met before routing |
+| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.510 / 0.280 ns | `make clock-check` on r09 `4_cts` | missed at ss |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,667 flops, 20 of 20 pins | `make clock-check` on r09 `4_cts` | met |
+| Gate enables, setup / hold, ss and ff | no violation, no exception | worst +6.138 / +1.884 ns | `make clock-check` on r09 `4_cts` | met |
+| Scan shift, 0011 through every chain | pass | 8 chains, 1,276 to 1,277 flops | `make scan-shift` on r09 `4_cts` | met |
+| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
 | Static IR drop, per rail | 3% (54 mV) | 12.7 mV, estimate before routing | spec section 11 | estimate |
-| Setup and hold in func and shift, routed | no violation | not run | | open |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 6.96 ns, 0.89 ns | r06 (on r03) | missed |
-| Trunk arrivals at the four gates | within 0.3 ns | spread 0.48 ns | r06 (on r03) | missed |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of flops, 20 of 20 pins | clock-check on a scratch tree of r00 | met (scratch) |
-| Global route | no overflow | 12,925 cells overflowing after the tree (r06, on r03); 10 cells on the new floorplan's legalized global placement (r07, no repair or tree) | r06, r07 | open |
-| DRC, LVS, antennas | clean | not routed | | open |
-
-The project's own checks pass on what exists: the four-state reset
-simulation (`make xcheck`) on the RTL, the scan shift simulation through all
-eight chains (`make scan-shift`) on the r03 placement, and the floorplan
-check on r03. `make clock-check` is written and seen to fail on a planted
-fault, but has no clock tree from `make` to judge yet.
+SIGNOFF_ROWS
 
 Known weaknesses:
 
+* The clk_core insertion delay misses 3.5 ns at ss by about 2.8 ns. Every
+  clkbuf_16 level costs 0.45 ns at ss unloaded and up to 1 ns where it
+  drives a millimetre of wire, and the readout and combine regions span most
+  of the die (run r08). Three attempts stand: the tree builder's trees
+  (r06), the own shallow trees (r08) and the leaf balance (r09).
+* The trunk balance can only speed up the late branch's delay cells, so the
+  branches that arrive early stay early (0.51 ns window at ss).
+* Antenna repair inserts jumpers only; its diodes could not be legalized
+  beside the SRAM pin edges, and 1,467 antenna violations remain after
+  global routing (run r09).
+* Some SRAM pins sit in global-route cells of zero capacity at the macros'
+  top edges, which are not aligned to the 6.9 um routing grid.
 * Icarus Verilog 13 cannot compile several units as written, so the
   four-state simulation runs the RTL as Yosys elaborates it.
 * Mutant survivors: `signoff run --only lock,design,bench,mutants` with the
@@ -85,10 +90,15 @@ Known weaknesses:
   report; the bench bounds it by the port timing but cannot see the first
   TTI-buffer read.
 * The cell count is about 1.8 times the planned 35,000 at three lanes.
-* signoff's rtl check on the r05 placed netlist finds 341 of 8,688 registers
-  whose next state differs from the RTL, all upper bits of dematch2's bounds
-  and lane edges and the issuer's thresholds beside registers that synthesis
-  removed; not yet settled (runs/r05_logic_checks.rst).
+* signoff's rtl check on placed netlists of the RTL before the freeze paired
+  341 of 8,688 registers wrongly: Yosys narrows partly written unpacked
+  arrays and renumbers their bits, and merged the intake's column register
+  into a ROM. The freeze commit declares those registers as packed arrays and
+  registers the column, which keeps every flop's RTL name in a scratch
+  synthesis of the edited modules; the rtl check has not yet run on a layout
+  of the frozen RTL.
+* The mutant numbers above are those of the draw on the RTL before the
+  freeze; on the frozen RTL the same five survive as 24, 26, 28, 96 and 101.
 
 ## Build
 
@@ -101,11 +111,13 @@ macros in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan and placement (`make synth`, `make floorplan`, `make place`) |
-| `make cts`, `make global-route` | clock trunk and trees, and global routing (routing does not converge yet) |
+| `make cts`, `make global-route`, `make route`, `make final` | clock trunk and trees, global and detailed routing, and the final database with its GDS |
+| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the own checks below on the final database, and fails unless all pass |
+| `make handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built, from the final database |
 | `make bench` | the twelve bench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make model-check` | the reference model's self-check |
 | `make cases-check` | regenerates `tests/cases` and requires it unchanged |
-| `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make check-floorplan` | the placed design held to the floorplan and scan targets, with utilization over the L |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus Verilog |
 | `make scan-shift` | 0011 shifted through every scan chain of a placed netlist |
 | `make clock-check` | insertion, skew, trunk balance, gating coverage and gate-enable timing on a clock-tree database |
@@ -114,6 +126,9 @@ macros in `$PDK_ROOT`.
 
 The flow variant is chosen with `FLOW_VARIANT=name`; the signoff configuration
 takes the same variant and stage with `-D variant=name -D final=stage`.
+Each flow stage reruns when the content of its inputs changes, whatever the
+files' dates (`scripts/flow_stamps.py`), so a kept build folder beside a fresh
+checkout is reused only where it still matches.
 
 Results land in `build/`, which is never committed.
 
