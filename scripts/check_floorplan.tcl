@@ -143,6 +143,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # Filler cells only close the rows after routing
+    incr in_cutout [in_notch [$inst getBBox]]
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells

@@ -10,12 +10,14 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-![Layout after the clock tree, cells coloured by unit](runs/layout_cts.png)
+![Routed layout, met1 to met5](runs/layout_final.png)
 
-The picture shows the block of run r09 after the clock tree: the notch
-(grey) at the north east, the three TTI-buffer macros in the west column,
-the seven IR banks bent around the inner corner, and the cells coloured by
-unit.
+The picture shows the routed block of run r09 (`6_final.gds`, drawn by
+`scripts/gds_picture.py`): the notch at the north east, left empty, the three
+TTI-buffer macros in the west column, the seven IR banks bent around the
+inner corner, the met4 and met5 grid over the north-west arm, and the logic
+in the south band and the channels. `runs/layout_cts.png` shows the cells of
+the same run coloured by unit after the clock tree.
 
 ## Status
 
