@@ -180,3 +180,19 @@ HANDOFF_ESTIMATE ?= 0
 handoff:
 	HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(BUILD)/handoff/$(FLOW_VARIANT) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) \
 	  ORFS_COMMAND="$(ORFS)" bash scripts/handoff.sh
+
+# ----------------------------------------------------------------------------
+# Routed-database fixes
+# ----------------------------------------------------------------------------
+
+# Supply pins of cells that the clock hooks added after the grid step, tied
+# on the routed database of FLOW_VARIANT into the variant FLOW_VARIANT_eco.
+# The GDS and constraints are copied unchanged.
+ECO_RESULTS := $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(FLOW_VARIANT)_eco
+
+.PHONY: eco-supplies
+eco-supplies:
+	mkdir -p $(ECO_RESULTS)
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_final.odb \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/eco_supplies.tcl
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/

@@ -162,7 +162,7 @@ for {set round 0} {$round < 3} {incr round} {
       set short [expr {$short - [dict get $pad_delays $chosen]}]
     }
   }
-  global_connect
+  connect_supplies
   detailed_placement
 }
 utl::info FLW 954 "leaf balance added $leaf_pads delay cells"
@@ -223,7 +223,7 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$added} {
     break
   }
-  global_connect
+  connect_supplies
   detailed_placement
 }
 

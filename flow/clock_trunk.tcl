@@ -116,7 +116,7 @@ foreach {branch name input output} $branches {
 
 # Gates and chains are legalised once and then held, so that the balance
 # below and the tree builder see them where they stay.
-global_connect
+connect_supplies
 detailed_placement
 foreach {branch name input output} $branches {
   [$block findInst $name] setPlacementStatus FIRM
@@ -195,7 +195,7 @@ foreach net $trunk_nets {
   $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-global_connect
+connect_supplies
 detailed_placement
 foreach buffer $trunk_buffers {
   $buffer setPlacementStatus FIRM
@@ -262,7 +262,7 @@ foreach {branch name input output} $branches {
   }
 }
 if {$::env(HARQ_CLOCK_TREE) eq "own"} {
-  global_connect
+  connect_supplies
   detailed_placement
 }
 foreach name {u_clocks.u_mux_dmd.u_cell u_clocks.u_mux_hclk.u_cell} {

@@ -22,6 +22,28 @@ proc sink_centroid {net} {
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
+# global_connect skips dont_touch cells, which left the hooks' delay cells
+# off VDD and VSS, so open supply pins are tied here directly
+proc connect_supplies {} {
+  set block  [ord::get_db_block]
+  set power  [$block findNet VDD]
+  set ground [$block findNet VSS]
+  foreach inst [$block getInsts] {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        continue
+      }
+      switch [[$iterm getMTerm] getSigType] {
+        POWER  { $iterm connect $power }
+        GROUND { $iterm connect $ground }
+      }
+    }
+    $inst setDoNotTouch $kept
+  }
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

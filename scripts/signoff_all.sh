@@ -43,7 +43,7 @@ step signoff  bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$variant 
 step xcheck          make xcheck
 step scan-shift      make scan-shift FLOW_VARIANT="$variant" SCAN_ODB="$final"
 step clock-check     make clock-check FLOW_VARIANT="$variant" CLOCK_ODB="$final" \
-  CLOCK_SPEF_SS="$out/parasitics/slow.spef" CLOCK_SPEF_FF="$out/parasitics/fast.spef"
+  CLOCK_SPEF_SS="$out/parasitics/ss_100C_1v60.spef" CLOCK_SPEF_FF="$out/parasitics/ff_n40C_1v95.spef"
 step floorplan-check make check-floorplan FLOW_VARIANT="$variant" CHECK_ODB="$final"
 
 echo "signoff-all: ${passed} passed, ${failed} failed"

@@ -29,7 +29,11 @@ built by `make` from the RTL as it stood before the freeze commit `0a8edd7`
 declarations, proved equal module by module, so the next `make` rebuilds the
 layout from the frozen RTL.
 
-ROUTING_STATUS
+Run r09 reached a routed GDS from `make` (detailed routing ended with no
+violation after 74 minutes at eight threads). Antenna repair placed jumpers
+only, so antenna violations remain. The whole `signoff run` in both modes
+was made on this GDS; its verdict and every failing item are in the rows
+below, in `signoff/pending` and in `runs/r09_base_flow.rst`.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -51,7 +55,15 @@ ROUTING_STATUS
 | Scan shift, 0011 through every chain | pass | 8 chains, 1,276 to 1,277 flops | `make scan-shift` on r09 `4_cts` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
 | Static IR drop, per rail | 3% (54 mV) | 12.7 mV, estimate before routing | spec section 11 | estimate |
-SIGNOFF_ROWS
+| Whole `signoff run`, func and shift, every corner (run r09, routed) | SIGNOFF PASS | 20 checks pass; antenna, grid, ir, electrical, slack and clocks fail (drc, lvs and rtl results below) | r09, `658d3b2` layout | open |
+| Setup at ss, func, extracted | no violation | -2.79 ns, 148 endpoints (no repair after routing) | signoff on r09 | open |
+| Hold, func / shift, extracted | no violation | -0.12 ns (scan-data pins) / -4.05 ns (into synchronizer first stages across trees) | signoff on r09 | open |
+| Antennas | none | 1,261 nets (jumpers only) | signoff on r09 | open |
+| Routing, placement, macros, parasitics, corners | pass | pass (detailed routing 0 violations) | signoff on r09 | met |
+| Equivalence, structure, crossings, gate-level bench (24 runs), power | pass | pass | signoff on r09 | met |
+| clk_core insertion / skew / trunk window at ss, routed | 3.5 / 0.6 / 0.3 ns | 6.119 / 0.649 / 0.363 ns (ff: 2.238 / 0.321 / 0.187) | `make clock-check` on r09 `6_final` with extracted parasitics | missed |
+| Scan shift on the routed netlist | pass | 8 chains, 8,224 scan flops | `make scan-shift` on r09 `6_final` | met |
+| Hand-off views | LEF, Liberty per corner, SPEF, constraints, trunk | written | `make handoff` on r09 | met |
 
 Known weaknesses:
 
