@@ -6,6 +6,9 @@ Each run below made a database or a figure that decided something. Slack is
 at ss after the stage named, in ns, with the func SDC and ideal clocks before
 the tree; hold (at ff) and overflow (overflowing global-route cells) are given
 once the stage produces them. Run r06 gives clk_core's slack after the tree.
+Run r09 gives the sign-off figures on the routed database (setup at ss,
+hold in func at ff, DRC as the detailed router's violation count); its area
+is cells, taps and macros.
 
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 Run    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area            Decided
@@ -19,7 +22,7 @@ r05    placement           -0.73     -9.76     n/a     n/a        n/a    3.559 m
 r06    global route (r03)  -0.002    n/a       0.051   12,925     n/a    n/a             floorplan blocks routing
 r07    global route (GP)   n/a       n/a       n/a     10         n/a    n/a             spread logic, clear channels
 r08    tree trials (ck)    n/a       n/a       n/a     n/a        n/a    n/a             own shallow trees, mux at pin
-r09    detailed route      +0.579    n/a       0.043   0          ROUTE  3.576 mm2       leaf balance, scan_en repair
+r09    routed, signoff     -2.79     -91.95    -0.119  0          0      3.576 mm2       repair after routing needed
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
