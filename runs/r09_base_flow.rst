@@ -153,6 +153,13 @@ Causes, as read from the reports:
 * Clock-pin slew at tt exceeds 150 ps on 3,530 pins. The own leaf buffers
   drive 32 sinks over clusters up to a few hundred micrometres wide.
 
+On the supply ECO of this run (``make eco-supplies``, variant ``base_eco``)
+with the feed points regenerated from the current floorplan, signoff's grid
+passes 7 of 7 and ir passes, with a static drop of 3.54 mV (0.20%) on VDD
+and 3.49 mV (0.19%) on VSS. lvs passed 10 of 10 in the whole run; rtl found
+19 of 8,706 registers differing, all in the intake, since the layout is
+older than the frozen RTL.
+
 The own checks on the routed database:
 
 ::
