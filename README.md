@@ -55,7 +55,7 @@ below, in `signoff/pending` and in `runs/r09_base_flow.rst`.
 | Scan shift, 0011 through every chain | pass | 8 chains, 1,276 to 1,277 flops | `make scan-shift` on r09 `4_cts` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
 | Static IR drop, per rail | 3% (54 mV) | VDD 3.54 mV (0.20%), VSS 3.49 mV (0.19%) on r09 with the supply ECO | signoff ir on r09 `base_eco` | met on the ECO database (estimate: SRAM power from its Liberty) |
-| Whole `signoff run`, func and shift, every corner (run r09, routed) | SIGNOFF PASS | 20 checks pass; antenna, grid, ir, electrical, slack, clocks and rtl fail; drc and lvs were still running at this commit | r09, `658d3b2` layout | open |
+| Whole `signoff run`, func and shift, every corner (run r09, routed) | SIGNOFF PASS | 21 checks pass, lvs among them; antenna, grid, ir, electrical, slack, clocks and rtl fail; drc was still running at this commit | r09, `658d3b2` layout | open |
 | Setup at ss, func, extracted | no violation | -2.79 ns, 148 endpoints (no repair after routing) | signoff on r09 | open |
 | Hold, func / shift, extracted | no violation | -0.12 ns (scan-data pins) / -4.05 ns (into synchronizer first stages across trees) | signoff on r09 | open |
 | Antennas | none | 1,261 nets (jumpers only) | signoff on r09 | open |
