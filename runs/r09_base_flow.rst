@@ -132,6 +132,15 @@ that failed:
    FAIL  clocks       slew/func/tt: 517.63 ps (at most 150); 3530 of 8237 pins over
                       port_skew/shift/ss/scan_clk: 4.2052 ns (at most 1.5)
 
+drc passed 3 of 3 (SRAMs as the kit's black boxes, density not checked,
+2,681 s) and lvs 10 of 10; power on the workload was 81.96 mW. The verdict:
+
+::
+
+   SIGNOFF FAIL hsdsch_harq (not signed off): 22 passed; failed: rtl, grid,
+   antenna, ir, slack, clocks, electrical; not applicable: frozen, rebuilt,
+   levels, faults, record
+
 Causes, as read from the reports:
 
 * The delay cells of the leaf and regional balance were set dont_touch

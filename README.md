@@ -32,8 +32,11 @@ layout from the frozen RTL.
 Run r09 reached a routed GDS from `make` (detailed routing ended with no
 violation after 74 minutes at eight threads). Antenna repair placed jumpers
 only, so antenna violations remain. The whole `signoff run` in both modes
-was made on this GDS; its verdict and every failing item are in the rows
-below, in `signoff/pending` and in `runs/r09_base_flow.rst`.
+was made on this GDS (verdict SIGNOFF FAIL, 22 checks passed); its failing
+items are in the rows below, in `signoff/pending` and in
+`runs/r09_base_flow.rst`, and its figures in `runs/signoff.csv` (written by
+`signoff run --record`). CI (`bash .ci/run`) passed in a fresh clone with an
+empty HOME at `16c0cbd`: "ci: 6 passed, 0 failed".
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -55,12 +58,12 @@ below, in `signoff/pending` and in `runs/r09_base_flow.rst`.
 | Scan shift, 0011 through every chain | pass | 8 chains, 1,276 to 1,277 flops | `make scan-shift` on r09 `4_cts` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
 | Static IR drop, per rail | 3% (54 mV) | VDD 3.54 mV (0.20%), VSS 3.49 mV (0.19%) on r09 with the supply ECO | signoff ir on r09 `base_eco` | met on the ECO database (estimate: SRAM power from its Liberty) |
-| Whole `signoff run`, func and shift, every corner (run r09, routed) | SIGNOFF PASS | 21 checks pass, lvs among them; antenna, grid, ir, electrical, slack, clocks and rtl fail; drc was still running at this commit | r09, `658d3b2` layout | open |
+| Whole `signoff run`, func and shift, every corner (run r09, routed) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc (3/3) and lvs (10/10) among them; antenna, grid, ir, electrical, slack, clocks and rtl fail; power 81.96 mW on the workload | r09, `658d3b2` layout | open |
 | Setup at ss, func, extracted | no violation | -2.79 ns, 148 endpoints (no repair after routing) | signoff on r09 | open |
 | Hold, func / shift, extracted | no violation | -0.12 ns (scan-data pins) / -4.05 ns (into synchronizer first stages across trees) | signoff on r09 | open |
 | Antennas | none | 1,261 nets (jumpers only) | signoff on r09 | open |
 | RTL against the final netlist | pass | 19 of 8,706 registers differ, all in the intake, because the layout is older than the frozen RTL | signoff rtl on r09 | open until rebuilt |
-| Routing, placement, macros, parasitics, corners | pass | pass (detailed routing 0 violations) | signoff on r09 | met |
+| Routing, placement, macros, parasitics, corners, DRC, LVS | pass | pass (detailed routing 0 violations; SRAMs as the kit's black boxes; density not checked) | signoff on r09 | met |
 | Equivalence, structure, crossings, gate-level bench (24 runs), power | pass | pass | signoff on r09 | met |
 | clk_core insertion / skew / trunk window at ss, routed | 3.5 / 0.6 / 0.3 ns | 6.119 / 0.649 / 0.363 ns (ff: 2.238 / 0.321 / 0.187) | `make clock-check` on r09 `6_final` with extracted parasitics | missed |
 | Scan shift on the routed netlist | pass | 8 chains, 8,224 scan flops | `make scan-shift` on r09 `6_final` | met |
