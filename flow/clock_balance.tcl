@@ -58,6 +58,93 @@ foreach {branch name input output} $branches {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk trim
+# ----------------------------------------------------------------------------
+
+# The trunk hook balances the gates before the tree and the legalization
+# that follow, which left them 0.36 ns apart at ss after routing (run r09).
+# Each gate more than 0.08 ns early gets one more delay cell at its clock
+# input, the slowest that keeps it within 0.03 ns past the latest.
+proc gate_pad {inst pin master name} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm $pin]
+  set net   [$input getNet]
+  set pad   [new_buffer $master $name]
+  place_near $pad {*}[inst_center $inst]
+  $input disconnect
+  [$pad findITerm A] connect $net
+  set feed [odb::dbNet_create $block ${name}_net]
+  $feed setSigType CLOCK
+  [$pad findITerm X] connect $feed
+  $input connect $feed
+  return $pad
+}
+
+proc remove_pad {pad} {
+  set feed [[$pad findITerm X] getNet]
+  set net  [[$pad findITerm A] getNet]
+  set loads [lmap iterm [$feed getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    set iterm
+  }]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $feed
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+
+set trim_masters {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+}
+set_propagated_clock [all_clocks]
+set trims 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach {branch name input output} $branches {
+    dict set arrivals $branch [clock_arrival "$name/$input" slow max]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  utl::info FLW 955 [format "trunk trim round %d: gate arrivals at ss %s" $round \
+    [join [lmap {branch time} $arrivals {format "%s %.3f" $branch $time}] ", "]]
+  set added 0
+  foreach {branch name input output} $branches {
+    if {$latest - [dict get $arrivals $branch] <= 0.08} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set pad  [gate_pad $inst $input [lindex $trim_masters 0] clock_trunk_${branch}_trim$trims]
+    set fitted 0
+    foreach master $trim_masters {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      if {[clock_arrival "$name/$input" slow max] <= $latest + 0.03} {
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      remove_pad $pad
+      continue
+    }
+    set_dont_touch [get_cells [$pad getName]]
+    incr trims
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  connect_supplies
+  detailed_placement
+}
+utl::info FLW 956 "trunk trim added $trims delay cells"
+
+# ----------------------------------------------------------------------------
 # Leaf balance
 # ----------------------------------------------------------------------------
 
@@ -229,6 +316,77 @@ for {set round 0} {$round < 6} {incr round} {
 
 
 # ----------------------------------------------------------------------------
+# Scan legs of the clk_dmd and hclk muxes
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk drives every tree, and the clk_dmd and hclk trees
+# are a few levels deep against the clk_core trunk, gates and regions. Delay
+# cells on the scan input of their muxes make up the difference, measured at
+# ss with a probe clock on scan_clk, so that hold between domains and the
+# scan port timing hold in shift mode while the functional legs stay as
+# built.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin slow max]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc tree_pins {root_name pin} {
+  set block [ord::get_db_block]
+  return [lmap iterm [branch_sinks [[[$block findInst $root_name] findITerm $pin] getNet]] {iterm_name $iterm}]
+}
+
+create_clock -name scan_probe -period 50.000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set core_pins {}
+foreach {branch name input output} $branches {
+  lappend core_pins {*}[tree_pins $name $output]
+}
+set core_mux   u_clocks.u_mux_core.u_cell
+set core_depth [expr {[mean_arrival $core_pins] - [clock_arrival $core_mux/A0 slow max]}]
+set core_shift [expr {[clock_arrival $core_mux/A1 slow max] + $core_depth}]
+utl::info FLW 957 [format "clk_core under scan_clk at ss: %.3f ns mean" $core_shift]
+
+set leg_pads 0
+foreach mux {u_clocks.u_mux_dmd.u_cell u_clocks.u_mux_hclk.u_cell} {
+  set inst  [$block findInst $mux]
+  set depth [expr {[mean_arrival [tree_pins $mux X]] - [clock_arrival $mux/A0 slow max]}]
+  for {set stage 0} {$stage < 12} {incr stage} {
+    set short [expr {$core_shift - [clock_arrival $mux/A1 slow max] - $depth}]
+    if {$short <= 0.1} {
+      break
+    }
+    set pad [gate_pad $inst A1 [lindex $trim_masters 0] clock_scan_leg_$leg_pads]
+    set fitted 0
+    foreach master $trim_masters {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      if {$core_shift - [clock_arrival $mux/A1 slow max] - $depth >= -0.05} {
+        set fitted 1
+        break
+      }
+    }
+    if {!$fitted} {
+      remove_pad $pad
+      break
+    }
+    set_dont_touch [get_cells [$pad getName]]
+    incr leg_pads
+  }
+  utl::info FLW 958 [format "%s under scan_clk at ss: %.3f ns mean, %.3f ns from clk_core" $mux \
+    [expr {[clock_arrival $mux/A1 slow max] + $depth}] \
+    [expr {[clock_arrival $mux/A1 slow max] + $depth - $core_shift}]]
+}
+connect_supplies
+detailed_placement
+delete_clock [get_clocks scan_probe]
+utl::info FLW 959 "scan legs took $leg_pads delay cells"
+
+# ----------------------------------------------------------------------------
 # Port budgets from the built tree
 # ----------------------------------------------------------------------------
 
@@ -240,11 +398,12 @@ cd $::env(HARQ_PROJECT_DIR)
 source $::env(HARQ_SDC_FILE)
 cd $here
 
-# The func constraints hold scan_en at 0, which keeps the resizer off its
-# 8,000-load net and off the shift paths. The flow frees it from here on, so
-# that the net is buffered and the scan paths get hold repair with the
-# functional clocks, whose trees scan_clk shares.
-unset_case_analysis [get_ports scan_en]
+# The func constraints hold scan_en and test_mode at 0, which keeps the
+# resizer off their nets and off the shift paths (a test_mode inverter
+# drove 22 loads at a 16.7 ns slew in run r09). The flow frees both from
+# here on, so that the nets are buffered and the scan paths get hold repair
+# with the functional clocks, whose trees scan_clk shares.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper

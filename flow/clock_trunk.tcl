@@ -255,8 +255,14 @@ set tree_nets {}
 foreach {branch name input output} $branches {
   set net [[[$block findInst $name] findITerm $output] getNet]
   if {$::env(HARQ_CLOCK_TREE) eq "own"} {
-    build_region_tree $net clock_tree_$branch $::env(HARQ_LEAF_SIZE) $::env(HARQ_TREE_FANOUT) \
-      $::env(HARQ_LEAF_BUFFER) sky130_fd_sc_hd__clkbuf_16
+    set nets [build_region_tree $net clock_tree_$branch $::env(HARQ_LEAF_SIZE) $::env(HARQ_TREE_FANOUT) \
+      $::env(HARQ_LEAF_BUFFER) sky130_fd_sc_hd__clkbuf_16]
+    # The levels above the leaves span the region and take the trunk's rule
+    foreach tree_net $nets {
+      if {![string match *_l0_* [$tree_net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$tree_net getName]
+      }
+    }
   } else {
     lappend tree_nets $net
   }

@@ -43,8 +43,8 @@ export SYNTH_ARGS          = -noabc
 # ----------------------------------------------------------------------------
 
 # Bounding box of the L and the notch share, in um
-export DIE_WIDTH       ?= 3110
-export DIE_HEIGHT      ?= 3000
+export DIE_WIDTH       ?= 3190
+export DIE_HEIGHT      ?= 3077
 export NOTCH_WIDTH_PCT  = 40
 export NOTCH_HEIGHT_PCT = 45
 export CORE_MARGIN_UM   = 10
@@ -64,9 +64,12 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 # Macros, taps and power grid
 # ----------------------------------------------------------------------------
 
-# A halo of 35 um cuts every row out of the 67 um channels, so neither
-# placement nor the resizer's buffers can block a channel that routes pins
-export MACRO_PLACE_HALO    = 35 35
+# A halo of 20 um keeps rows out of the ring nearest each macro edge. The
+# rest of each channel keeps its rows for repair buffers and antenna
+# diodes at the pins, and a soft blockage from macros.tcl keeps global
+# placement out of it (at 35 um no diode beside an SRAM pin could be
+# legalized in run r09)
+export MACRO_PLACE_HALO    = 20 20
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
@@ -75,9 +78,10 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-# Cells take about a sixth of the free area, and at 0.50 they packed into
-# bands along the macros that overflowed in global routing
-export PLACE_DENSITY            = 0.40
+# Cells take about a sixth of the free area. At 0.40 each clock region
+# spread over most of the die (run r09); with every macro at an edge of the
+# L, 0.55 keeps the logic in one area of about 1.3 mm2
+export PLACE_DENSITY            = 0.55
 
 # Timing-driven global placement buffers as it goes. Without it the
 # resizer's repair found six times the slew violations and took as long as
@@ -106,7 +110,10 @@ export HARQ_FLOW_DIR          = $(FLOW_DIR)
 export HARQ_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
 export HARQ_CLOCK_TREE       ?= own
 export HARQ_TRUNK_SPACING    ?= 3400
-export HARQ_LEAF_SIZE        ?= 32
+# A clkbuf_16 leaf meets the 150 ps clock-pin slew at tt up to about
+# 0.13 pF. Leaves of 32 reached 518 ps in run r09; 20 flops close together
+# with their wire stay near 0.1 pF
+export HARQ_LEAF_SIZE        ?= 20
 export HARQ_TREE_FANOUT      ?= 13
 export HARQ_LEAF_BUFFER      ?= sky130_fd_sc_hd__clkbuf_16
 
@@ -129,14 +136,14 @@ export TNS_END_PERCENT        = 20
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # Capacity kept back on met1 to met4 for detailed routing
 export HARQ_GRT_ADJUSTMENT   ?= 0.20 0.20 0.10 0.10
-# No resizer repair after global routing. Its legalization has only the
-# default reach, which cannot place repair buffers on wires across the arm's
-# blocked end (DPL-0036), and the tree step's repair leaves setup and hold met
-export SKIP_INCREMENTAL_REPAIR = 1
+# Resizer repair after global routing, on the global routes' parasitics.
+# The arm's blocked end, whose rows its legalization could not reach, is
+# gone with the macros at the edges of the L
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
-# Antenna repair runs in the hook above, with a margin and jumpers only. The
-# repair after detailed routing would insert diodes, whose legalization
-# fails beside the SRAM pin edges, so it is off
+# Antenna repair runs in the hook above, with a margin and diodes. The
+# repair after detailed routing is left to the routed-database ECO stage,
+# which can legalize its diodes with a wider reach
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

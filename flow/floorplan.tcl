@@ -107,8 +107,8 @@ foreach pin $south_edge {
 # ----------------------------------------------------------------------------
 
 # Positions are fractions of the box, matching the macro plan: the
-# demodulator pins beside the intake, clk_core between the TTI buffer and
-# the IR banks, AHB pins under the AHB logic in the south band.
+# demodulator pins beside the interface logic, clk_core just east of the TTI
+# column, AHB and scan pins under their logic in the south band.
 set width_um  [expr {[$die xMax] / double($dbu)}]
 set height_um [expr {[$die yMax] / double($dbu)}]
 
@@ -118,15 +118,18 @@ proc edge_range {side low high} {
   return "$side:[expr {round($low * $length)}]-[expr {round($high * $length)}]"
 }
 
-set_io_pin_constraint -group -order -region [edge_range left 0.20 0.45] \
+# The demodulator pins stand above the TTI column, where the interface
+# registers have room and a short path to the intake.
+set_io_pin_constraint -group -order -region [edge_range left 0.48 0.58] \
   -pin_names {dmd_valid dmd_tti_start dmd_code[*] dmd_llr[*]}
 
+# South edge between the TTI column and the band's south-east banks
 set_io_pin_constraint -region [edge_range bottom 0.255 0.265] -pin_names {clk_core}
-set_io_pin_constraint -region [edge_range bottom 0.27 0.30]  -pin_names {clk_dmd rst_dmd_n rst_core_n}
-set_io_pin_constraint -group -order -region [edge_range bottom 0.30 0.55] \
-  -pin_names {scan_clk test_mode scan_en scan_in[*] scan_out[*]}
-set_io_pin_constraint -region [edge_range bottom 0.62 0.64] -pin_names {hclk hresetn}
-set_io_pin_constraint -group -order -region [edge_range bottom 0.64 0.98] \
+set_io_pin_constraint -region [edge_range bottom 0.27 0.29]  -pin_names {clk_dmd rst_dmd_n rst_core_n}
+set_io_pin_constraint -region [edge_range bottom 0.29 0.30]  -pin_names {hclk hresetn}
+set_io_pin_constraint -group -order -region [edge_range bottom 0.30 0.49] \
   -pin_names {hsel hwrite hready htrans[*] hsize[*] haddr[*] hwdata[*] hrdata[*] hreadyout hresp irq}
+set_io_pin_constraint -group -order -region [edge_range bottom 0.49 0.525] \
+  -pin_names {scan_clk test_mode scan_en scan_in[*] scan_out[*]}
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks

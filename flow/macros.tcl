@@ -49,43 +49,44 @@ set height  [$master getHeight]
 # Channels of 60 um at least once the top edges are snapped down
 set channel [expr {67 * $dbu}]
 
-# The TTI column stands 40 um off the core edges. With the 35 um halo that
-# leaves no row behind it, so the strip only carries routes to the pins there.
+# Macros stand 40 um off the core edges. With the 20 um halo a strip of
+# rows stays behind each, where repair buffers and antenna diodes for the
+# pins on that side can be legalized; a soft blockage keeps global
+# placement out of it.
 set edge    [expr {40 * $dbu}]
-
-# Corridor south of the inner corner that holds the combine logic and gate
-set corridor [expr {200 * $dbu}]
-
-# Corridor between the arm banks and the notch's west edge, for the output
-# unit and the tdec pins. A 67 um channel there overflowed into the notch.
-set notch_corridor [expr {200 * $dbu}]
 
 set notch_x [expr {[$die xMax] * (100 - $::env(NOTCH_WIDTH_PCT)) / 100}]
 set notch_y [expr {[$die yMax] * (100 - $::env(NOTCH_HEIGHT_PCT)) / 100}]
 
-# Lower-left corners: TTI column at the west edge, bottom bank first, then
-# the IR cluster, three banks in the arm and four in the band. The band's
-# west column stays under the notch's west edge, the arm's stands clear of it.
-set arm_x  [expr {$notch_x - $notch_corridor - $width}]
-set band_x [expr {$notch_x - $channel - $width}]
-set arm_y  [expr {$notch_y + $channel}]
-set band_y [expr {$notch_y - $corridor - $height}]
-set tti_x  [expr {[$core xMin] + $edge}]
-set tti_y  [expr {[$core yMin] + $edge}]
+# Every macro stands at an outer edge of the L, so that the logic fills one
+# connected area between them and no region surrounds a block of macros.
+# The TTI column takes the south half of the west edge, port 0 facing the
+# intake. The IR banks form two groups around the combine logic at the
+# inner corner: four along the south and east edges of the band under the
+# notch, three along the north edge of the arm and below its middle bank.
+# The arm's corridor to the notch (about 420 um) holds the output unit and
+# the tdec pins; the band's strip under the notch (about 250 um) holds the
+# pins of the notch's south edge.
+set west_x  [expr {[$core xMin] + $edge}]
+set south_y [expr {[$core yMin] + $edge}]
+set east_x  [expr {[$core xMax] - $edge - $width}]
+set north_y [expr {[$core yMax] - $edge - $height}]
+set step_x  [expr {$width + $channel}]
+set step_y  [expr {$height + $channel}]
 
 set tti_slots [list \
-  [list $tti_x $tti_y] \
-  [list $tti_x [expr {$tti_y + $height + $channel}]] \
-  [list $tti_x [expr {$tti_y + 2 * ($height + $channel)}]]]
+  [list $west_x $south_y] \
+  [list $west_x [expr {$south_y + $step_y}]] \
+  [list $west_x [expr {$south_y + 2 * $step_y}]]]
 
 set ir_slots [list \
-  [list $arm_x                                 $arm_y] \
-  [list [expr {$arm_x - $channel - $width}]    $arm_y] \
-  [list $arm_x                                 [expr {$arm_y + $height + $channel}]] \
-  [list $band_x                                $band_y] \
-  [list [expr {$notch_x + $channel}]           $band_y] \
-  [list $band_x                                [expr {$band_y - $channel - $height}]] \
-  [list [expr {$notch_x + $channel}]           [expr {$band_y - $channel - $height}]]]
+  [list $west_x                        $north_y] \
+  [list [expr {$west_x + $step_x}]     $north_y] \
+  [list [expr {$west_x + $step_x}]     [expr {$north_y - $step_y}]] \
+  [list [expr {$east_x - $step_x}]     $south_y] \
+  [list $east_x                        $south_y] \
+  [list $east_x                        [expr {$south_y + $step_y}]] \
+  [list $east_x                        [expr {$south_y + 2 * $step_y}]]]
 
 # ----------------------------------------------------------------------------
 # Snapping
@@ -188,22 +189,19 @@ foreach first $macros {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Far end of the arm
-# ----------------------------------------------------------------------------
-
-# The arm's first row of banks walls off everything north of it, which only
-# the strip west of the row and the corridor at the notch reach. Logic put
-# there routed across the banks and the notch, so it gets no rows, a hard
-# blockage and an empty exclusive region, as the notch does.
-set far_y [tcl::mathfunc::max {*}[lmap inst [lrange $ir_banks 0 1] {[$inst getBBox] yMax}]]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $far_y} {
-    odb::dbRow_destroy $row
+# The strips between the macros and the core edges, for the same reason
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] <= $widest} {
+    [odb::dbBlockage_create $block [$core xMin] [$box yMin] [$box xMin] [$box yMax]] setSoft
+  }
+  if {[$core xMax] - [$box xMax] <= $widest} {
+    [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]] setSoft
+  }
+  if {[$box yMin] - [$core yMin] <= $widest} {
+    [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]] setSoft
+  }
+  if {[$core yMax] - [$box yMax] <= $widest} {
+    [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]] setSoft
   }
 }
-odb::dbBlockage_create $block [$die xMin] $far_y $notch_x [$die yMax]
-set region [odb::dbRegion_create $block arm_end]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$die xMin] $far_y $notch_x [$die yMax]
-utl::info FLW 912 [format "Arm end blocked north of %.2f um" [expr {$far_y / double($dbu)}]]

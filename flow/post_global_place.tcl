@@ -11,3 +11,38 @@ source $::env(HARQ_FLOW_DIR)/scan_stitch.tcl
 set clock_cells [get_cells {u_clocks.u_*}]
 unset_dont_touch $clock_cells
 puts "released [llength $clock_cells] clock wrapper cells"
+
+# ----------------------------------------------------------------------------
+# SRAM read data buffers
+# ----------------------------------------------------------------------------
+
+# Each dout pin may drive 27.56 fF. Placement pulls the capture registers
+# toward the crossbar, which left up to 206 fF of wire on these pins (run
+# r09), so every used dout pin drives one buffer placed at the pin.
+source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
+set block  [ord::get_db_block]
+set count  0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match dout* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set name   "[$inst getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
+    set buffer [new_buffer sky130_fd_sc_hd__buf_4 ${name}_buf]
+    lassign [$iterm getAvgXY] found x y
+    place_near $buffer $x $y
+    set feed [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    set_dont_touch [get_cells [$buffer getName]]
+    incr count
+  }
+}
+connect_supplies
+puts "buffered $count SRAM read data pins"
