@@ -19,43 +19,84 @@ set branches {
 # SRAM clock pins on the register trees
 # ----------------------------------------------------------------------------
 
-# The tree builder gives the SRAM pins a shallow tree of their own, which
-# arrives up to 2 ns before the registers. Each pin moves to the nearest leaf
-# net of its region's register tree. The macro tree is left without loads.
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin. The leaf
+# hangs on the level above the flop leaves where a driver of that level lies
+# within 300 um; otherwise a spine of clkbuf_16 repeaters, one per 800 um,
+# runs to it from the region's root, so that no level net of a flop subtree
+# is stretched to a macro (pins that shared a flop leaf were driven over up
+# to 1 mm of leaf wire in run r09).
+set dbu         [$block getDbUnitsPerMicron]
+set sram_leaves 0
+set spine_count 0
 foreach {branch name input output} $branches {
-  set leaves {}
+  set feeds  {}
   set macros {}
   foreach iterm [branch_sinks [[[$block findInst $name] findITerm $output] getNet]] {
     if {[[$iterm getInst] isBlock]} {
       lappend macros $iterm
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp "^clock_tree_${branch}_l0_\\d+\$" [$inst getName]]} {
       continue
     }
-    set net [$iterm getNet]
+    set net [[$inst findITerm A] getNet]
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && ![dict exists $leaves [$net getName]]} {
-        dict set leaves [$net getName] [list $net {*}[inst_center [$driver getInst]]]
+      if {[$driver isOutputSignal] && ![dict exists $feeds [$net getName]]} {
+        dict set feeds [$net getName] [list $net {*}[inst_center [$driver getInst]]]
       }
     }
   }
+  set root [$block findInst clock_tree_${branch}_root]
   foreach iterm $macros {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
-    dict for {leaf entry} $leaves {
+    dict for {feed entry} $feeds {
       lassign $entry net x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $net]
       }
     }
-    if {$best eq ""} {
-      continue
+    if {$best eq "" && $root eq "NULL"} {
+      utl::error FLW 949 "No leaf feed in region $branch for [iterm_name $iterm]"
     }
+    set feed [lindex $best 1]
+    set how  [format "fed from %s %.0f um away" [expr {$best eq "" ? "-" : [$feed getName]}] \
+      [expr {$best eq "" ? 0 : [lindex $best 0] / double($dbu)}]]
+    if {$best eq "" || [lindex $best 0] > 300 * $dbu} {
+      lassign [inst_center $root] root_x root_y
+      set feed   [[$root findITerm X] getNet]
+      set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+      set stages [expr {int(ceil($length / (800.0 * $dbu))) - 1}]
+      set path   [clear_path $root_x $root_y $pin_x $pin_y]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        lassign [point_on_path $path [expr {($stage + 1) * $length / ($stages + 1)}]] x y
+        set repeater [new_buffer sky130_fd_sc_hd__clkbuf_16 clock_spine_${branch}_$spine_count]
+        place_near $repeater $x $y
+        [$repeater findITerm A] connect $feed
+        set feed [odb::dbNet_create $block clock_spine_${branch}_${spine_count}_net]
+        $feed setSigType CLOCK
+        [$repeater findITerm X] connect $feed
+        assign_ndr -ndr clock_trunk -net [$feed getName]
+        incr spine_count
+      }
+      set how [format "on a spine of %d repeaters over %.0f um from the root" $stages [expr {$length / double($dbu)}]]
+    }
+    set leaf [new_buffer sky130_fd_sc_hd__clkbuf_8 clock_tree_${branch}_l0_sram$sram_leaves]
+    place_near $leaf $pin_x $pin_y
+    set net [odb::dbNet_create $block clock_tree_${branch}_l0_sram${sram_leaves}_net]
+    $net setSigType CLOCK
     $iterm disconnect
-    $iterm connect [lindex $best 1]
-    utl::info FLW 951 [format "%-8s %s on %s, %.0f um from its driver" $branch [iterm_name $iterm] \
-      [[lindex $best 1] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+    $iterm connect $net
+    [$leaf findITerm X] connect $net
+    [$leaf findITerm A] connect $feed
+    incr sram_leaves
+    utl::info FLW 951 [format "%-8s %s on its own leaf, %s" $branch [iterm_name $iterm] $how]
   }
 }
+connect_supplies
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk trim
@@ -180,7 +221,7 @@ proc leaf_pad {buffer master name} {
 
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_tree_([a-z]+)_l0_\d+$} [$inst getName] -> branch]} {
+  if {[regexp {^clock_tree_([a-z]+)_l0_(sram)?\d+$} [$inst getName] -> branch]} {
     dict lappend leaf_buffers $branch $inst
   }
 }

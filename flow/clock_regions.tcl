@@ -5,13 +5,25 @@
 
 # Items are {key x y}. Each cut falls along the longer side of the group's
 # box, at the share of groups that each half will hold, so that the leaves
-# come out equal in size and no larger than the limit.
-proc bisect_items {items limit} {
+# come out equal in size and no larger than the limit. With a load limit in
+# pF, a group is also cut while its pins and estimated wire exceed it.
+proc group_load {items} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs     [lmap item $items {lindex $item 1}]
+  set ys     [lmap item $items {lindex $item 2}]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set count  [llength $items]
+  set wire   [expr {max($width + $height, 0.7 * sqrt($count * $width * $height))}]
+  return [expr {$count * 0.0018 + $wire * 0.000215}]
+}
+
+proc bisect_items {items limit {max_load 0}} {
   set count [llength $items]
-  if {$count <= $limit} {
+  if {$count <= $limit && ($max_load <= 0 || $count < 2 || [group_load $items] <= $max_load)} {
     return [list $items]
   }
-  set groups [expr {int(ceil(double($count) / $limit))}]
+  set groups [expr {max(2, int(ceil(double($count) / $limit)))}]
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -20,8 +32,8 @@ proc bisect_items {items limit} {
   set sorted [lsort -integer -index $axis $items]
   set left_groups [expr {$groups / 2}]
   set cut [expr {int(round(double($count) * $left_groups / $groups))}]
-  return [concat [bisect_items [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                 [bisect_items [lrange $sorted $cut end] $limit]]
+  return [concat [bisect_items [lrange $sorted 0 [expr {$cut - 1}]] $limit $max_load] \
+                 [bisect_items [lrange $sorted $cut end] $limit $max_load]]
 }
 
 proc items_centroid {items} {
@@ -58,7 +70,7 @@ proc build_region_tree {root_net prefix leaf_size fanout leaf_master master} {
   while {1} {
     set next {}
     set index 0
-    foreach group [bisect_items $items $limit] {
+    foreach group [bisect_items $items $limit [expr {$level == 0 ? $::env(HARQ_LEAF_LOAD) : 0}]] {
       lassign [items_centroid $group] x y
       set name   ${prefix}_l${level}_$index
       set buffer [new_buffer $cell $name]

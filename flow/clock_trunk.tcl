@@ -46,15 +46,34 @@ foreach iterm [$root_net getITerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Gates at their sinks' centroids
+# Gates
 # ----------------------------------------------------------------------------
 
+# HARQ_GATE_PLACE = centroid puts each gate at its sinks' centroid. With box
+# it goes to the point of its sinks' bounding box nearest the clock pin, from
+# which every sink is reached without a detour.
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 foreach {branch name input output} $branches {
   set inst [$block findInst $name]
   set net  [[$inst findITerm $output] getNet]
   lassign [sink_centroid $net] x y
+  if {$::env(HARQ_GATE_PLACE) eq "box"} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
+      }
+    }
+    set x [expr {min(max($port_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set y [expr {min(max($port_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  }
   place_near $inst $x $y
-  utl::info FLW 932 [format "%-8s %-32s %5d sinks, centroid %7.1f %7.1f" $branch $name \
+  utl::info FLW 932 [format "%-8s %-32s %5d sinks, gate at %7.1f %7.1f" $branch $name \
     [expr {[llength [$net getITerms]] - 1}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 

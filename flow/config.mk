@@ -110,10 +110,14 @@ export HARQ_FLOW_DIR          = $(FLOW_DIR)
 export HARQ_SDC_FILE          = $(PROJECT_DIR)/constraints/func.sdc
 export HARQ_CLOCK_TREE       ?= own
 export HARQ_TRUNK_SPACING    ?= 3400
+export HARQ_GATE_PLACE       ?= centroid
 # A clkbuf_16 leaf meets the 150 ps clock-pin slew at tt up to about
 # 0.13 pF. Leaves of 32 reached 518 ps in run r09; 20 flops close together
 # with their wire stay near 0.1 pF
 export HARQ_LEAF_SIZE        ?= 20
+# Leaf load limit in pF: pins at 1.8 fF and wire at 0.215 fF/um, estimated
+# from each leaf's box; sparse leaves are cut further
+export HARQ_LEAF_LOAD        ?= 0.11
 export HARQ_TREE_FANOUT      ?= 13
 export HARQ_LEAF_BUFFER      ?= sky130_fd_sc_hd__clkbuf_16
 
@@ -136,11 +140,11 @@ export TNS_END_PERCENT        = 20
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # Capacity kept back on met1 to met4 for detailed routing
 export HARQ_GRT_ADJUSTMENT   ?= 0.20 0.20 0.10 0.10
-# Resizer repair after global routing, on the global routes' parasitics.
-# The arm's blocked end, whose rows its legalization could not reach, is
-# gone with the macros at the edges of the L
-export SKIP_INCREMENTAL_REPAIR = 0
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
+# The flow's repair after global routing legalizes with the default reach,
+# which cannot place a buffer dropped into the notch or across a macro; the
+# hook below repairs and legalizes with the placement stage's reach
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 # Antenna repair runs in the hook above, with a margin and diodes. The
 # repair after detailed routing is left to the routed-database ECO stage,
 # which can legalize its diodes with a wider reach

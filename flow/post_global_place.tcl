@@ -18,10 +18,11 @@ puts "released [llength $clock_cells] clock wrapper cells"
 
 # Each dout pin may drive 27.56 fF. Placement pulls the capture registers
 # toward the crossbar, which left up to 206 fF of wire on these pins (run
-# r09), so every used dout pin drives one buffer placed at the pin.
+# r09), so every dout pin with a load drives one buffer placed at the pin.
 source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
 set block  [ord::get_db_block]
 set count  0
+set unused 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -29,6 +30,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![string match dout* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      incr unused
       continue
     }
     set name   "[$inst getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
@@ -45,4 +50,4 @@ foreach inst [$block getInsts] {
   }
 }
 connect_supplies
-puts "buffered $count SRAM read data pins"
+puts "buffered $count SRAM read data pins, $unused without a load left as they are"

@@ -30,7 +30,8 @@ STAGES = [
     ("cts", ["4_"], [
         "flow/clock_trunk.tcl", "flow/clock_regions.tcl",
         "flow/clock_balance.tcl", "flow/clock_utils.tcl"]),
-    ("grt", ["5_1_"], ["flow/global_route.tcl", "flow/antennas.tcl"]),
+    ("grt", ["5_1_"], [
+        "flow/global_route.tcl", "flow/post_global_route.tcl", "flow/antennas.tcl"]),
     ("route", ["5_2_", "5_3_", "5_route"], []),
     ("finish", ["6_"], []),
 ]
@@ -50,7 +51,7 @@ CONFIG_SECTIONS = {
 # Settings that the Makefile or a caller may give on the command line
 SETTINGS = {
     "place": ["GPL_TIMING_DRIVEN"],
-    "cts": ["HARQ_CLOCK_TREE", "HARQ_TRUNK_SPACING", "HARQ_LEAF_SIZE", "HARQ_TREE_FANOUT", "HARQ_LEAF_BUFFER"],
+    "cts": ["HARQ_CLOCK_TREE", "HARQ_TRUNK_SPACING", "HARQ_GATE_PLACE", "HARQ_LEAF_SIZE", "HARQ_LEAF_LOAD", "HARQ_TREE_FANOUT", "HARQ_LEAF_BUFFER"],
 }
 
 
