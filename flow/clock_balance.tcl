@@ -21,8 +21,9 @@ set branches {
 
 # Each SRAM clock pin gets a leaf buffer of its own beside the pin. The leaf
 # hangs on the level above the flop leaves where a driver of that level lies
-# within 300 um; otherwise a spine of clkbuf_16 repeaters, one per 800 um,
-# runs to it from the region's root, so that no level net of a flop subtree
+# within 300 um; otherwise a spine of clkbuf_16 repeaters, the first beside
+# the region's root and one per 800 um after it, runs to the leaf, so that
+# neither the root net nor a level net of a flop subtree
 # is stretched to a macro (pins that shared a flop leaf were driven over up
 # to 1 mm of leaf wire in run r09).
 set dbu         [$block getDbUnitsPerMicron]
@@ -68,10 +69,10 @@ foreach {branch name input output} $branches {
       lassign [inst_center $root] root_x root_y
       set feed   [[$root findITerm X] getNet]
       set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
-      set stages [expr {int(ceil($length / (800.0 * $dbu))) - 1}]
+      set stages [expr {max(1, int(ceil($length / (800.0 * $dbu))))}]
       set path   [clear_path $root_x $root_y $pin_x $pin_y]
       for {set stage 0} {$stage < $stages} {incr stage} {
-        lassign [point_on_path $path [expr {($stage + 1) * $length / ($stages + 1)}]] x y
+        lassign [point_on_path $path [expr {$stage * $length / $stages}]] x y
         set repeater [new_buffer sky130_fd_sc_hd__clkbuf_16 clock_spine_${branch}_$spine_count]
         place_near $repeater $x $y
         [$repeater findITerm A] connect $feed

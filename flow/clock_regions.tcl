@@ -48,12 +48,14 @@ proc items_centroid {items} {
 
 # Builds buffer levels under root_net: leaves of at most leaf_size sinks,
 # then levels of at most fanout buffers, until the top level has no more
-# than fanout buffers, which hang on root_net. Returns the new nets.
+# than fanout buffers within the level load, which hang on root_net.
+# Returns the new nets.
 proc build_region_tree {root_net prefix leaf_size fanout leaf_master master} {
   set block [ord::get_db_block]
   set items {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    # SRAM clock pins stay on the gate; the balance hook gives each a leaf
+    if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
@@ -68,9 +70,14 @@ proc build_region_tree {root_net prefix leaf_size fanout leaf_master master} {
   set limit $leaf_size
   set cell  $leaf_master
   while {1} {
+    set groups [bisect_items $items $limit [expr {$level == 0 ? $::env(HARQ_LEAF_LOAD) : $::env(HARQ_LEVEL_LOAD)}]]
+    # A level that would not halve the level below only adds delay
+    if {$level > 0 && 2 * [llength $groups] > [llength $items]} {
+      break
+    }
     set next {}
     set index 0
-    foreach group [bisect_items $items $limit [expr {$level == 0 ? $::env(HARQ_LEAF_LOAD) : 0}]] {
+    foreach group $groups {
       lassign [items_centroid $group] x y
       set name   ${prefix}_l${level}_$index
       set buffer [new_buffer $cell $name]
@@ -92,7 +99,7 @@ proc build_region_tree {root_net prefix leaf_size fanout leaf_master master} {
     incr level
     set limit $fanout
     set cell  $master
-    if {[llength $items] <= $fanout} {
+    if {[llength $items] <= $fanout && [group_load $items] <= $::env(HARQ_LEVEL_LOAD)} {
       break
     }
   }

@@ -118,6 +118,10 @@ export HARQ_LEAF_SIZE        ?= 20
 # Leaf load limit in pF: pins at 1.8 fF and wire at 0.215 fF/um, estimated
 # from each leaf's box; sparse leaves are cut further
 export HARQ_LEAF_LOAD        ?= 0.11
+# Load limit of the levels above the leaves and of the root net. A root
+# driving 0.94 pF across the combine region takes about 1.5 ns at ss; eight
+# level buffers over 1 mm come to about 0.3 pF
+export HARQ_LEVEL_LOAD       ?= 0.45
 export HARQ_TREE_FANOUT      ?= 13
 export HARQ_LEAF_BUFFER      ?= sky130_fd_sc_hd__clkbuf_16
 
