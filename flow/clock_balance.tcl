@@ -416,7 +416,7 @@ foreach mux {u_clocks.u_mux_dmd.u_cell u_clocks.u_mux_hclk.u_cell} {
       remove_pad $pad
       break
     }
-    set_dont_touch [get_cells [$pad getName]]
+    # Left free: repair must be able to buffer scan_clk ahead of it (RSZ-3006)
     incr leg_pads
   }
   utl::info FLW 958 [format "%s under scan_clk at ss: %.3f ns mean, %.3f ns from clk_core" $mux \

@@ -145,63 +145,6 @@ foreach buffer $trunk_buffers {
 }
 
 # ----------------------------------------------------------------------------
-# Balance at the branch ends
-# ----------------------------------------------------------------------------
-
-# An early branch gets delay cells right in front of its end, slowest first
-# as long as the end stays within 0.05 ns past the latest, until it is within
-# 0.1 ns of the latest at ss with placement parasitics.
-set delays {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_4
-}
-set_propagated_clock [get_clocks clk_core]
-estimate_parasitics -placement
-set arrivals {}
-foreach {branch name input output} $branches {
-  dict set arrivals $branch [clock_arrival "$name/$input" slow max]
-}
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-
-foreach {branch name input output} $branches {
-  set inst [$block findInst $name]
-  set end  [$inst findITerm $input]
-  lassign [inst_center $inst] x y
-  for {set stage 0} {$stage < 8 && [dict get $arrivals $branch] < $latest - 0.1} {incr stage} {
-    set net    [$end getNet]
-    set buffer [new_buffer [lindex $delays 0] clock_trunk_${branch}_pad$stage]
-    place_near $buffer $x $y
-    $end disconnect
-    [$buffer findITerm A] connect $net
-    set pad [odb::dbNet_create $block clock_trunk_${branch}_pad${stage}_net]
-    [$buffer findITerm X] connect $pad
-    $end connect $pad
-    estimate_parasitics -placement
-    set fitted 0
-    foreach master $delays {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      set arrival [clock_arrival "$name/$input" slow max]
-      if {$arrival <= $latest + 0.05} {
-        set fitted 1
-        break
-      }
-    }
-    if {!$fitted} {
-      $end disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $pad
-      $end connect $net
-      break
-    }
-    dict set arrivals $branch $arrival
-    lappend trunk_nets $pad
-    lappend trunk_buffers $buffer
-  }
-}
-unset_propagated_clock [get_clocks clk_core]
-
-# ----------------------------------------------------------------------------
 # Trunk routing rule
 # ----------------------------------------------------------------------------
 
@@ -220,37 +163,11 @@ foreach buffer $trunk_buffers {
   $buffer setPlacementStatus FIRM
 }
 
-# Legalising moves the delay cells off their gates, which slows the weak
-# ones. The latest branch then takes a faster cell, never a wider one, its
-# last delay cell first, until all arrivals lie within 0.2 ns.
+# The gates are balanced by the trim in the balance hook, once the trees
+# hang on them. In run r10 the branches padded here arrived 0.3 to 0.9 ns
+# later once the trees were built, while the one without pads did not move.
 set_propagated_clock [get_clocks clk_core]
 estimate_parasitics -placement
-for {set round 0} {$round < 40} {incr round} {
-  set arrivals {}
-  foreach {branch name input output} $branches {
-    dict set arrivals $branch [clock_arrival "$name/$input" slow max]
-  }
-  set order [lsort -real -stride 2 -index 1 $arrivals]
-  set late  [lindex $order end-1]
-  if {[lindex $order end] - [lindex $order 1] <= 0.2} {
-    break
-  }
-  set pads [lsearch -all -inline -glob [lmap buffer $trunk_buffers {$buffer getName}] clock_trunk_${late}_pad*]
-  set stepped 0
-  foreach pad [lreverse [lsort -dictionary $pads]] {
-    set buffer [$block findInst $pad]
-    set size   [lsearch $delays [[$buffer getMaster] getName]]
-    if {$size >= 0 && $size < [llength $delays] - 1} {
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $delays [expr {$size + 1}]]]
-      set stepped 1
-      break
-    }
-  }
-  if {!$stepped} {
-    break
-  }
-}
-
 foreach {branch name input output} $branches {
   utl::info FLW 934 [format "%-8s trunk arrival at %s/%s %.3f ns" $branch $name $input \
     [clock_arrival "$name/$input" slow max]]

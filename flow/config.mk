@@ -48,6 +48,8 @@ export DIE_HEIGHT      ?= 3077
 export NOTCH_WIDTH_PCT  = 40
 export NOTCH_HEIGHT_PCT = 45
 export CORE_MARGIN_UM   = 10
+# IR bank plan of flow/macros.tcl: edges or inward
+export HARQ_IR_PLAN    ?= edges
 
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \

@@ -88,6 +88,21 @@ set ir_slots [list \
   [list $east_x                        [expr {$south_y + $step_y}]] \
   [list $east_x                        [expr {$south_y + 2 * $step_y}]]]
 
+# HARQ_IR_PLAN = inward keeps every IR clock pin within about 3 mm of the
+# clk_core pin: five banks as two columns in the band's south-east, two in
+# a row across the arm's south half, and the arm north of them left empty
+if {$::env(HARQ_IR_PLAN) eq "inward"} {
+  set inner_x [expr {$east_x - $step_x}]
+  set ir_slots [list \
+    [list $inner_x                       [expr {$south_y + 2 * $step_y}]] \
+    [list $west_x                        [expr {$north_y - $step_y}]] \
+    [list [expr {$west_x + $step_x}]     [expr {$north_y - $step_y}]] \
+    [list $inner_x                       $south_y] \
+    [list $east_x                        $south_y] \
+    [list $east_x                        [expr {$south_y + $step_y}]] \
+    [list $inner_x                       [expr {$south_y + $step_y}]]]
+}
+
 # ----------------------------------------------------------------------------
 # Snapping
 # ----------------------------------------------------------------------------
@@ -128,6 +143,11 @@ foreach slot $ir_slots {
 set gate_x [expr {$gate_x / [llength $ir_slots]}]
 set gate_y [expr {$gate_y / [llength $ir_slots]}]
 
+# With the inward plan each bank takes the turn whose farther clock pin lies
+# nearest the clk_core pin
+set clock_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set clock_x   [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set clock_y   [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
 foreach inst $ir_banks slot $ir_slots {
   set best {}
   foreach orient {R0 MX MY R180} {
@@ -136,8 +156,13 @@ foreach inst $ir_banks slot $ir_slots {
     set reach 0
     foreach pin {clk0 clk1} {
       set box [[$inst findITerm $pin] getBBox]
-      set reach [expr {$reach + abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) \
-                              + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
+      if {$::env(HARQ_IR_PLAN) eq "inward"} {
+        set reach [expr {max($reach, abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) \
+                                   + abs(([$box yMin] + [$box yMax]) / 2 - $clock_y))}]
+      } else {
+        set reach [expr {$reach + abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) \
+                                + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
+      }
     }
     if {$best eq "" || $reach < [lindex $best 1]} {
       set best [list $orient $reach]

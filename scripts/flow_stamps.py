@@ -50,6 +50,7 @@ CONFIG_SECTIONS = {
 
 # Settings that the Makefile or a caller may give on the command line
 SETTINGS = {
+    "floorplan": ["HARQ_IR_PLAN"],
     "place": ["GPL_TIMING_DRIVEN"],
     "cts": ["HARQ_CLOCK_TREE", "HARQ_TRUNK_SPACING", "HARQ_GATE_PLACE", "HARQ_LEAF_SIZE", "HARQ_LEAF_LOAD", "HARQ_LEVEL_LOAD", "HARQ_TREE_FANOUT", "HARQ_LEAF_BUFFER"],
 }
