@@ -5,11 +5,17 @@ hsdsch_harq Design Review
 Each row below is a case that failed on the architecture as first drawn, with
 its severity, the fix now in the design and the bench run or script that
 covers it. Rows R2-1 to R2-5 were found in a later pass over the same
-architecture. Rows F-1 and F-2 were found while the design was built. The
-named bench runs pass on the RTL, and the scan shift simulation and the
+architecture. Rows F-1 and F-2 were found while the design was built. Rows
+DR-14 to DR-17 come from a review of the clk_core budget and the floorplan
+after run r09, worked stage by stage from the ss and tt Liberty, and they
+replace the budget of DR-8.
+
+The named bench runs pass on the RTL, and the scan shift simulation and the
 four-state reset simulation pass on the placed netlist and the RTL. The
-clock, power and crossing checks named below have not yet run on a built
-clock tree or a routed layout.
+clock, power and crossing checks ran on the clock tree and the routed layout
+of run r09, where the clock checks missed insertion, skew and the trunk
+window. Rows DR-14 to DR-17 are covered by run r10 on the revised floorplan,
+and its record gives their figures.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +89,7 @@ clock tree or a routed layout.
      - Serious
      - Budget of 0.4, 1.5, 0.4 and 1.2 ns. Gates at their sinks' centroid
        within the trunk reach, one IR cluster at the inner corner, banks
-       turned toward the combine gate.
+       turned toward the combine gate. Replaced by DR-14 to DR-16.
      - clock insertion and skew, trunk balance, floorplan check
    * - DR-9
      - The SRAM Liberty clock-pin energy adds about 4.1 mW per macro to the
@@ -174,3 +180,47 @@ clock tree or a routed layout.
      - Three lanes, chosen for size, leave the dematchers faster than the
        issuer. The drain is 2,477 cycles against 2,566.
      - workload (drain limit checked in the bench)
+   * - DR-14
+     - The trunk was given 0.7 ns. In run r09 the combine gate sits 2.4 mm
+       and the output gate 3.3 mm from the clk_core pin, and one ``clkbuf_16`` per
+       branch takes 0.95 to 1.67 ns over such wire. A single buffer shared by
+       the branches drives 0.78 pF in 1.14 ns with a 1.18 ns output edge.
+     - Serious
+     - The trunk budget is 1.0 to 1.3 ns, taken from each branch's wire
+       load, and the floorplan shortens the longest branch.
+     - clock check on run r10 (trunk arrival at each gate and insertion by
+       stage, ss and ff), trunk messages of run r10
+   * - DR-15
+     - With a mux of 0.33 ns, a one-stage trunk of 1.14 ns, a gate of 0.66 ns
+       behind a slow edge and a readout tree of 4,661 sinks over 1 mm whose
+       root drives 0.41 pF, clk_core insertion comes to about 4.3 ns, not
+       3.5 ns.
+     - Serious
+     - Each tree level is sized from its load, leaves from the tt slew limit,
+       and each region's budget is derived from its geometry before the tree
+       is built. The budget now spans 3.3 to 3.8 ns, so the limit is stated
+       as not assured.
+     - clock check on run r10 after the tree and after routing (insertion at
+       ss and ff, by stage), per-region report of the balance hook
+   * - DR-16
+     - The 14 IR clock pins of the tightest cluster at the inner corner span
+       2.1 by 1.8 mm, and a ``clkbuf_16`` holds 150 ps at tt over at most
+       about 0.58 mm of wire to one SRAM pin. Both clock pins of a bank cannot
+       face its gate, because they sit at opposite corners in every
+       orientation.
+     - Serious
+     - The 1 mm region box covers flops only. Every SRAM clock pin gets a
+       leaf buffer within about 0.5 mm, and the SRAM branches are budgeted
+       from the macro positions. The orientation rule is dropped.
+     - clock check on run r10 (clock-pin slew at tt, insertion with the SRAM
+       clock pins apart), signoff clocks check on run r10 (slew at tt)
+   * - DR-17
+     - Counting 5% OCV in the skew spreads arrivals by about 0.22 ns over
+       2.2 ns of unshared clock path, which leaves only 0.08 ns for the
+       regions beside a 0.3 ns trunk window.
+     - Minor
+     - Skew is the spread of arrival over all clk_core sinks at one corner,
+       and the derate is counted in full in every setup and hold check. The
+       trunk is balanced to about 0.1 ns.
+     - clock check on run r10 (skew at ss and ff), signoff slack check on
+       run r10 at ss and ff with the 5% derate

@@ -654,108 +654,279 @@ Codes 11 to 15 are not used.
 8 Requests That Meet on One Resource
 ===============================================
 
-The table below gives the outcome wherever two requests can meet on one
-address, queue or unit, or states that the order is free.
+The tables below give the outcome wherever two requests can meet on one
+address, register, queue or unit, or state that the order is free. The last
+column names the testbench runs that cover the case. Where it says none, no
+run covers the case, and signoff's coverage check of run r09 on the frozen
+RTL confirms, for the cases marked so, that the branches behind them are
+never reached.
+
+8.1 Descriptors
+---------------
+
+The cases of the descriptor FIFO and the part queues are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 30 44 26
 
    * - Case
      - Outcome
+     - Covered by
    * - Descriptor write while the descriptor FIFO is full
      - ERROR. The part is dropped and the FIFO is unchanged. STATUS[5] shows
        the full state, and the host may retry.
+     - ahb_regs
    * - Descriptor write in the cycle in which the FIFO stops being full
      - Decided by the full flag at the end of the address phase or of its wait
        state. The part is either queued with OKAY or dropped with ERROR, never
        both.
+     - ahb_regs tops the full queue up twice and accepts either outcome. No
+       run aims at the cycle.
+   * - Descriptor write right after a descriptor write
+     - One wait state, so that the first push is counted in the full flag
+       before the second write is decided.
+     - none (coverage: the wait state is never entered, because the
+       testbench leaves an idle cycle between transfers)
    * - Fifth waiting part of one kind
      - The descriptor FIFO stops draining until a TTI consumes a part of that
        kind. A part 2 held behind it misses its TTI, which ends with NO_PART2.
-   * - PROC_CFG[p] write while a TTI of process p is paired and not complete
-     - ERROR after wait states. The table is unchanged.
-   * - PROC_CFG[p] write before part 2 of a TTI for p is paired
-     - The write takes effect and clears valid. The TTI uses the new region.
-       New data proceeds and a retransmission ends with REGION_INVALID.
-   * - PROC_CFG[q] write during a TTI of another process p
-     - The write takes effect. The TTI of p is not affected.
-   * - Core register access while core_in_reset is 1
-     - ERROR with no wait state.
-   * - Core register access waiting when rst_core_n falls
-     - ERROR once core_in_reset is seen, two hclk edges later. A read that
-       completes within those two edges returns OKAY with undefined data.
-   * - Descriptor write within two hclk edges after rst_core_n falls
-     - OKAY, and the part is lost with the reset.
-   * - COMPLETION read while the FIFO is empty
-     - OKAY with value 0. Nothing is removed.
-   * - COMPLETION read in the cycle in which a report becomes visible
-     - The order is free. The read returns either 0, and the report stays,
-       or the report, which is removed. No report is lost or read twice.
-   * - Back-to-back COMPLETION reads
-     - Each read removes one report. A read that finds the FIFO empty
-       returns 0.
-   * - IRQ_ENABLE write in the cycle in which a report becomes visible
-     - The order is free. irq reflects both from the following cycle.
-   * - Completion FIFO full (8 unread reports)
-     - harq_ctrl holds the next report and takes no new TTI until the host
-       reads. Beats that overflow the intake FIFO meanwhile are dropped, and
-       the TTI they belong to ends with SHORT_TTI.
-   * - dmd_tti_start while the previous TTI is in reception
-     - The previous TTI ends with SHORT_TTI. The new TTI starts normally.
-   * - dmd_tti_start while the previous TTI waits for parameters or drains
-     - The new TTI ends with OVERRUN and consumes its part 1. Its beats are
-       ignored. The drain continues unaffected.
-   * - Part 2 written after its TTI's last beat
-     - The TTI ends with NO_PART2. The part is discarded with STALE_PART
-       during the next TTI's reception, and that TTI pairs with its own
-       part 2.
-   * - Part 1 written after its TTI's dmd_tti_start
-     - The TTI ends with NO_PART1. The part is discarded with STALE_PART at
-       the next dmd_tti_start.
-   * - Part written less than 2 us before its deadline
-     - The order is free. It either pairs, or its TTI fails and the part is
-       discarded as stale.
+     - ahb_regs (12 part-1 words fill the FIFO and the part-1 queue). The
+       NO_PART2 that follows is not run.
    * - Two parts of one kind with one seq
      - The first is used. The second is discarded with STALE_PART at the next
        dmd_tti_start (part 1) or during the next TTI's reception (part 2).
+     - errors (part 2 written twice). A repeated part 1 is not run.
    * - Part 1 with seq 8 to 15 ahead of TTI_COUNT, or part 2 with seq 7 to
        14 ahead
      - Stale. Discarded with STALE_PART when it reaches the head of its
        queue.
+     - none
+   * - Part written less than 2 us before its deadline
+     - The order is free. It either pairs, or its TTI fails and the part is
+       discarded as stale.
+     - none (every run writes its parts at least 2.2 us ahead)
+   * - Part 2 written after its TTI's last beat
+     - The TTI ends with NO_PART2. The part is discarded with STALE_PART
+       during the next TTI's reception, and that TTI pairs with its own
+       part 2.
+     - errors
+   * - Part 1 written after its TTI's dmd_tti_start
+     - The TTI ends with NO_PART1. The part is discarded with STALE_PART at
+       the next dmd_tti_start.
+     - errors
    * - Part 2 of a TTI discarded at its start
      - Discarded with STALE_PART during the next accepted TTI's reception.
+     - errors
+
+8.2 Process table and core registers
+------------------------------------
+
+PROC_CFG[p] is written by the host and updated by the core at the end of a
+new-data drain of process p. The cases of the core registers are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - PROC_CFG[p] write while a TTI of process p is paired and its report is
+       not yet formed
+     - ERROR after wait states. The table is unchanged.
+     - ahb_regs (write during reception)
+   * - PROC_CFG[p] write in the cycle in which the drain of process p ends
+     - The two never meet. The write is refused as above until the TTI's
+       report is formed, so the core's update of valid and the stored size
+       comes first, and a later write clears valid again.
+     - ahb_regs refuses a write during reception. No run aims at the last
+       cycle of a drain.
+   * - PROC_CFG[q] write while the entry of another process p is updated,
+       or during a TTI of p
+     - Both take effect, because they change different entries. The TTI of p
+       is not affected.
+     - ahb_regs (PROC_CFG[2] written during a TTI of process 1). No run aims
+       at the update cycle.
+   * - PROC_CFG[p] write before part 2 of a TTI for p is paired
+     - The write takes effect and clears valid. The TTI uses the new region.
+       New data proceeds and a retransmission ends with REGION_INVALID.
+     - multi_proc (write before the TTI starts, then a retransmission). No
+       run writes between dmd_tti_start and pairing.
+   * - TTI_COUNT read while a dmd_tti_start reaches the core
+     - The order is free. The read returns the count before or after the
+       increment.
+     - none (every run reads TTI_COUNT between TTIs)
+   * - Core register access while core_in_reset is 1
+     - ERROR with no wait state.
+     - reset_core, ahb_regs
+   * - Core register access waiting when rst_core_n falls
+     - ERROR once core_in_reset is seen, two hclk edges later. A read that
+       completes within those two edges returns OKAY with undefined data.
+     - none (coverage: the reset branches of the wait states are never
+       reached)
+   * - Descriptor write within two hclk edges after rst_core_n falls
+     - OKAY, and the part is lost with the reset.
+     - none
+
+8.3 Completions and interrupt
+-----------------------------
+
+The core pushes reports on clk_core and the host pops them on hclk. The
+cases of the completion FIFO and the interrupt are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - COMPLETION read while the FIFO is empty
+     - OKAY with value 0. Nothing is removed.
+     - every run (the testbench reads COMPLETION until it returns 0)
+   * - Report pushed by the core while the host pops another
+     - Both take effect, because the write and read pointers are separate. A
+       pushed report is visible to reads from the third or fourth hclk edge
+       after its push.
+     - errors, multi_proc (reports queued while the host reads). No run aims
+       at the cycle.
+   * - COMPLETION read in the cycle in which a report becomes visible
+     - The order is free. The read returns either 0, and the report stays,
+       or the report, which is removed. No report is lost or read twice.
+     - every run polls COMPLETION while reports arrive. No run aims at the
+       cycle.
+   * - COMPLETION read right after a COMPLETION read
+     - One wait state, so that the first pop is counted before the second
+       read is decided. Each read removes one report, and a read that finds
+       the FIFO empty returns 0.
+     - none (coverage: the wait state is never entered)
+   * - IRQ_ENABLE write in the cycle in which a report becomes visible
+     - The order is free. irq reflects both from the following cycle.
+     - ahb_regs enables the interrupt while a report waits. No run aims at
+       the cycle.
+   * - Completion FIFO full (8 unread reports)
+     - harq_ctrl holds the next report and takes no new TTI until the host
+       reads. Beats that overflow the intake FIFO meanwhile are dropped, and
+       the TTI they belong to ends with SHORT_TTI.
+     - none (coverage: the held report and the intake FIFO overflow are
+       never reached)
+
+8.4 Demodulator and turbo decoder
+---------------------------------
+
+The cases of the two data ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - dmd_tti_start while the previous TTI is in reception
+     - The previous TTI ends with SHORT_TTI. The new TTI starts normally.
+     - errors
+   * - dmd_tti_start while the previous TTI waits for parameters or drains
+     - The new TTI ends with OVERRUN and consumes its part 1. Its beats are
+       ignored. The drain continues unaffected.
+     - errors
+   * - tdec_ready falls while tdec_valid is high
+     - The beat, its data and its flags are held until a cycle with
+       tdec_ready high. No beat is lost or sent twice.
+     - random_ready, rep137 (long stalls)
+   * - tdec_ready high while tdec_valid is low
+     - No effect.
+     - every run
+
+8.5 Resets
+----------
+
+A reset can meet a transfer at any port. The outcome for each reset alone is
+listed below, and the first edge at which each port takes a transfer again
+is given in the specification, section 8.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Outcome
+     - Covered by
    * - rst_dmd_n during reception
      - The TTI ends with RESET_ABORT. After all beats are written, rst_dmd_n
-       no longer affects the TTI. Beats are taken again as the
-       specification, section 8.3, states.
+       no longer affects the TTI.
+     - reset_dmd
    * - rst_dmd_n during a drain
      - The drain finishes with DONE. The decoder receives the whole TTI.
+     - reset_dmd
+   * - Beat at the dmd port while rst_dmd_n is low or in the first three
+       clk_dmd edges after it rises
+     - Dropped. The fourth edge takes a beat.
+     - reset_dmd (stream cut by the reset, a start on the third edge
+       dropped, a TTI from the fourth edge)
    * - hresetn during reception, or after it while part 2 or the parameters
        are awaited
      - The TTI ends with RESET_ABORT, reported after hresetn is released.
+     - reset_ahb (during reception). After reception: none (coverage: the
+       branch is never reached).
    * - hresetn during a drain
      - The drain finishes. Its DONE report is queued after release. Reports
        not yet read when hresetn fell are lost.
+     - reset_ahb. The loss of unread reports is not run.
+   * - hresetn during an AHB transfer
+     - The transfer is lost. During the reset hreadyout is 1, hresp is OKAY
+       and irq is 0. A PROC_CFG write in progress may or may not take
+       effect, and a descriptor write is lost with the descriptor FIFO.
+     - none (every run asserts hresetn with the bus idle)
+   * - Transfer in the first hclk cycle after hresetn rises
+     - hclk registers take it. Core registers and descriptor writes answer
+       ERROR at the first and second edges.
+     - reset_ahb
    * - Parts waiting in the core queues or the descriptor FIFO when hresetn
        falls
      - Discarded without a report. A TTI that starts after release needs
        parts written after release.
+     - none
    * - rst_core_n during reception
      - The TTI is lost without a report.
-   * - rst_core_n during a drain
-     - The drain stops. tdec_valid falls without tdec_block_end, and no
-       report is produced. The decoder must be reset with rst_core_n.
-   * - tdec_ready falls while tdec_valid is high
-     - The beat, its data and its flags are held until a cycle with
-       tdec_ready high. No beat is lost or sent twice.
-   * - tdec_ready high while tdec_valid is low
-     - No effect.
+     - none
+   * - rst_core_n with parts waiting in the descriptor FIFO and the part
+       queues
+     - The parts are lost without a report. TTI_COUNT restarts at 0.
+     - ahb_regs (core reset with the descriptor queue full)
+   * - rst_core_n during a drain, also with a beat waiting for tdec_ready
+     - The drain stops. tdec_valid falls at assertion, so a waiting beat is
+       not transferred, and no tdec_block_end and no report follow. The
+       decoder must be reset with rst_core_n.
+     - reset_core
+   * - Core register read in the first hclk cycles after rst_core_n rises
+     - ERROR up to the second edge. The third edge takes the access.
+     - reset_core, ahb_regs
+
+8.6 Internal resources
+----------------------
+
+Two internal resources are shared between units. Their cases are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Outcome
+     - Covered by
    * - TTI buffer port 0 (intake) and port 1 (read-out)
      - Never meet, because a TTI that starts during a drain is discarded.
+     - errors (beats of an overrun TTI arrive during a drain)
    * - Two IR streams on one bank port in one cycle
      - The lower stream index (systematic, parity 1, parity 2) is served
        first and the other in a later cycle. Only the drain time is affected.
+     - transparent
    * - IR read and write of one word
      - Never meet, because every word is read once and written once per TTI
        and reads run ahead of writes.
+     - every run that combines (rv_late_part2, rep137, multi_proc), each
+       triple checked against the model

@@ -33,7 +33,7 @@ First triple                           at most 12 cycles after the first line re
 TTI buffer                             3 macros, 9,600 LLRs of 4 bits, 8 per word
 IR buffer                              7 macros, 3,584 words of six 5-bit values
 Descriptor and completion queues       8 entries each across the clock crossing
-Cells after synthesis                  62,309 at LANES = 3
+Cells after synthesis                  about 67,000 at LANES = 3
 Outline                                L-shaped, 45% utilization (section 10)
 Power                                  about 110 mW for grid sizing (section 11)
 =====================================  ==========================================
@@ -43,12 +43,17 @@ It was set at the first synthesis to the value whose cell count came nearest
 the planned size of about 35,000 cells. The counts from the flow's synthesis
 (slang front end, ABC_AREA = 1) are listed below.
 
-=======  ===========
-LANES    Cells
-=======  ===========
-4        71,828
-3        62,309
-=======  ===========
+=======  ====================================  ===========
+LANES    Synthesis                             Cells
+=======  ====================================  ===========
+4        run r01, first synthesis              71,828
+3        run r01, first synthesis              62,309
+3        run r09                               66,645
+=======  ====================================  ===========
+
+The RTL changed between runs r01 and r09, so the planned count is now about
+67,000 cells at three lanes, within the locked ceiling of 70,000. The count
+of the frozen RTL (section 14) is recorded with run r10.
 
 The data path is shown below. Units in brackets are clock regions (section 7).
 
@@ -567,7 +572,7 @@ scan_clk   50.000 ns  1.500 ns     shift        every scan flop
 -------------
 
 clk_core passes a test mux (u_mux_core, scan_clk when test_mode is 1) and a
-trunk of placed clock buffers (section 7.6). The trunk ends at four gates
+trunk of placed clock buffers (section 7.8). The trunk ends at four gates
 (``sky130_fd_sc_hd__sdlclkp_4`` with SCE tied to test_mode) and at a fifth,
 free branch that has a clock buffer (u_buf_free) in place of the gate, so that
 its sinks arrive with the gated ones. Each gate drives its region's own tree.
@@ -609,44 +614,100 @@ never be a level that repeats an action while its source clock is stopped.
 For this reason the pointers of each crossing FIFO live in the region of their
 user, and only their Gray-code synchronizers sit on the free branch.
 
-7.4 Insertion budget and reach
-------------------------------
+7.4 Insertion budget
+--------------------
 
-The insertion delay is at most 3.5 ns and the skew at most 0.6 ns over every
-clk_core flop and SRAM clock pin, both at ss. The budget is split as listed
-below.
+The insertion delay is at most 3.5 ns and the skew at most 0.6 ns, both over
+every clk_core flop and SRAM clock pin. Skew is the spread of clock arrival
+over these sinks at one corner, as clock trees are normally measured. The 5%
+OCV derate is not added to it, because every setup and hold check counts the
+derate in full on the clock paths (section 12.3). The trunk arrivals at the
+clock pins of the four gates lie within 0.3 ns of each other.
 
-=====================  ===========  ============================================
-Stage                  Budget (ns)  Reach at about 0.55 ns/mm
-=====================  ===========  ============================================
-Test mux               0.4          at the clk_core pin
-Trunk                  1.5          gate within about 2.7 mm (Manhattan) of the pin
-Gate or free buffer    0.4
-Regional tree          1.2          sink within about 1.7 mm of its gate
-**Total**              **3.5**
-=====================  ===========  ============================================
+The budget is derived from the ss Liberty and the wire load of each stage,
+not from a delay per millimetre. Wire capacitance, about 0.2 pF per mm, sets
+the delay of the buffer that drives it (about 0.22 ns per mm for a
+``clkbuf_16``), while the RC delay of the wire itself is small. The stages at
+ss are listed below.
 
-The regional tree spends about 0.27 ns in its last buffer stage and fanout, so
-1.2 ns reaches about 1.7 mm. Trunk arrivals at the clock pins of the four gates
-lie within 0.3 ns of each other. An SRAM's two clock pins are 1.03 mm apart
-(clk0 lower left and clk1 upper right in R0), so the centre of every IR bank
-must lie within about 1.2 mm of the combine gate.
+============================  ==============  ===================================================
+Stage                         Budget (ns)     Basis
+============================  ==============  ===================================================
+Test mux (u_mux_core)         0.35            ``mux2_4`` placed at the clk_core pin
+Trunk                         1.0 to 1.3      one ``clkbuf_16`` per branch, from its wire load
+Gate or free-branch buffer    0.45 to 0.65    ``sdlclkp_4``, slower behind a slow trunk edge
+Region root and levels        1.5             a root beside the gate and two or three levels
+**Total**                     **3.3 to 3.8**
+============================  ==============  ===================================================
 
-7.5 Gate enables
+The total lies on both sides of the limit. 3.5 ns is reached only with every
+stage near its best, so the limit is not assured. The budget of each region
+is derived from its geometry before its tree is built (section 7.5), and each
+gate stands at the centroid of its sinks (section 7.8).
+
+7.5 Region trees and SRAM clock pins
+------------------------------------
+
+Each region's tree has one root ``clkbuf_16`` beside its gate and two or
+three levels above the leaves. The leaves are sized from the tt Liberty for a
+clock-pin slew of 150 ps, the limit of the sign-off clock check at tt. A
+``clkbuf_16`` leaf carries up to about 0.13 pF, which is about 28 flops close
+together. Every level above is sized from its own load.
+
+The flops of each region lie close together, within about 1 mm by 1 mm, and
+the region's tree spans only that box. The box applies to flops, not to SRAM
+clock pins. An SRAM's two clock pins lie at opposite corners of the macro in
+every orientation (clk0 at the lower left and clk1 at the upper right in R0,
+1.03 mm apart), so no orientation brings both toward a gate. Each SRAM clock
+pin therefore gets a leaf buffer of its own within about 0.5 mm, because a
+``clkbuf_16`` meets 150 ps at tt only up to about 0.58 mm of wire to one SRAM
+pin. The branches to these leaves are budgeted from the macro positions.
+
+In the floorplan of section 10.3 the SRAMs stand at the outer edges of the L.
+The intake region owns the three TTI clk0 pins and the readout region the
+three clk1 pins, each set in a column about 1 mm long near the west edge. The
+combine region owns the 14 IR clock pins, of three banks in the north of the
+arm and four in the south-east of the band, so its pins span nearly the whole
+box (about 3 by 3 mm) and its SRAM branches are the longest paths of the
+clock. At the figures of run r08 (0.8 to 1.0 ns for a ``clkbuf_16`` level
+that drives a millimetre or more of wire), a path of about 3 mm from a gate
+near the middle of the L takes about three such levels, or 2.4 to 3.0 ns
+below the gate against the 1.5 ns of the budget. This is an estimate. The insertion of each
+region as built is in the run record of run r10.
+
+7.6 Trunk balance and shift mode
+--------------------------------
+
+The trunk arrivals of the four gates are balanced to about 0.1 ns by delay
+cells on the early branches, so that most of the 0.6 ns of skew is left to
+the regions.
+
+In shift mode scan_clk drives all three domains through their test muxes.
+The clk_dmd and hclk trees are far shallower than the clk_core trunk, gates
+and regions, so the scan leg of the u_mux_dmd and u_mux_hclk muxes gets about
+2.4 ns of delay, which gives scan_clk the same insertion in every domain.
+Shift-mode hold across the domains and the 1.5 ns port skew then hold, and
+functional timing, which uses the other mux input, is untouched. The RTL is
+frozen, so the flow places the delay cells on the mux input nets
+(section 7.8). In run r09, without them, shift-mode hold reached -4.05 ns and
+the port skew 4.21 ns against 1.5 ns.
+
+7.7 Gate enables
 ----------------
 
 Every gate enable is a register on the free branch, fed by at most two logic
-levels. It launches at full insertion (about 3.5 ns) and is captured at the
-gate's trunk arrival (about 1.9 ns) one cycle later. That leaves
-13.333 - 0.400 - (3.5 - 1.9) = 11.3 ns, or about 10 ns after clock-to-output
-and the gate's setup. The same 1.6 ns difference gives hold its margin. No
-timing exception applies to the enables.
+levels. It launches at full insertion and is captured at the gate's trunk
+arrival one cycle later. With the budget of section 7.4 it launches at up to
+3.8 ns and is captured at 1.35 to 1.65 ns, which leaves
+13.333 - 0.400 - (3.8 - 1.35) = 10.5 ns for clock-to-output and the gate's
+setup. The same difference gives hold its margin. No timing exception applies
+to the enables.
 
-With the arrivals of run r09 (section 7.7) the enable registers launch at
+With the arrivals of run r09 (section 7.9) the enable registers launch at
 6.22 to 6.35 ns and the gates capture at 1.70 to 2.21 ns. The difference grows
 to at most 4.65 ns, which still leaves 13.333 - 0.400 - 4.65 = 8.3 ns.
 
-7.6 Trunk and trees as built
+7.8 Trunk and trees as built
 ----------------------------
 
 The trunk and the clk_core trees are built on the placed database by the
@@ -658,8 +719,9 @@ flow's own clock hooks, in the steps below.
 #. Each branch gets a chain of ``clkbuf_16`` buffers from beside the test mux
    to its gate, laid along an L whose corner is chosen to cross the fewest
    macros. Every branch has the same number of buffers, one per 3,400 um of
-   the longest branch, spread evenly over its own length. The longest branch
-   is shorter than 3,400 um, so each branch has one buffer.
+   the longest branch, spread evenly over its own length. In runs r08 and
+   r09 the longest branch was shorter than 3,400 um, so each branch had one
+   buffer.
 #. The balance step puts delay cells in front of each early branch end, the
    slowest that keeps the branch within 0.05 ns past the latest, until the
    branch arrives within 0.1 ns of the latest at ss. After legalization the
@@ -670,10 +732,13 @@ flow's own clock hooks, in the steps below.
    kept from later repair.
 #. Each region's sinks, SRAM clock pins included, are split by recursive
    bisection along the longer side of their bounding box into leaves of at
-   most 32 sinks. Each leaf gets a ``clkbuf_16`` at its centroid. The leaf
-   buffers are grouped the same way, at most 13 to a buffer, until one level
-   has no more than 13 buffers. One root ``clkbuf_16`` beside the gate drives
-   that level.
+   most ``HARQ_LEAF_SIZE`` sinks, 20 in the flow settings, because 20 flops
+   close together with their wire load a ``clkbuf_16`` with about 0.1 pF.
+   Each leaf gets a ``clkbuf_16`` at its centroid. The leaf buffers are
+   grouped the same way, at most 13 to a buffer, until one level has no more
+   than 13 buffers. One root ``clkbuf_16`` beside the gate drives that level.
+   The nets above the leaves span the region and take the trunk's routing
+   rule.
 
 The tree builder (TritonCTS) builds the clk_dmd and hclk trees from their mux
 outputs and leaves the clk_core trunk and trees as built. It builds no
@@ -681,28 +746,46 @@ clk_core tree because its trees of run r06 were five to seven levels deep,
 and because a gate cell that drives a spread top level directly gave slews of
 over 4 ns (run r08).
 
-Leaves near their region's root arrive up to 1 ns before the far ones. Each
-leaf buffer whose latest sink is more than 0.1 ns before the region's latest
-leaf gets delay cells at its input (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
-``clkdlybuf4s15_2`` or ``clkbuf_2``, about 0.95, 0.52, 0.39 and 0.21 ns at ss),
-chosen in up to three rounds. A region whose sinks still arrive early then
-gets delay cells (``clkdlybuf4s50_2``, about 1.5 ns) or ``clkbuf_4`` stages
-(about 0.2 ns) at its gate output, until the midpoint of its insertion range
-lies within 0.1 ns of the latest region's.
+The balance hook then works on the built trees, with placement parasitics at
+ss, in the steps below.
 
-The constraints are then read again, so that the port budgets count from the
-mean register arrival of the built tree. From here on the flow frees
-``scan_en``, which the func constraints hold at 0, so that the resizer
-buffers its net of about 8,200 loads and repairs hold on the scan paths with
-the functional clocks, whose trees scan_clk shares. Timing repair follows.
+#. Each SRAM clock pin is moved to the nearest leaf net of its own region.
+#. Each gate whose trunk arrival is more than 0.08 ns before the latest gets
+   one more delay cell at its clock input, the slowest that keeps it within
+   0.03 ns past the latest, in up to four rounds. This trims the window that
+   the tree and its legalization open (0.36 ns after routing in run r09).
+#. Each leaf buffer whose latest sink is more than 0.1 ns before the region's
+   latest leaf gets delay cells at its input (``clkdlybuf4s50_2``,
+   ``clkdlybuf4s25_2``, ``clkdlybuf4s15_2`` or ``clkbuf_2``, about 0.95,
+   0.52, 0.39 and 0.21 ns at ss in run r09), chosen in up to three rounds.
+#. A region whose sinks still arrive early gets delay cells
+   (``clkdlybuf4s50_2``, about 1.5 ns) or ``clkbuf_4`` stages (about 0.2 ns)
+   at its gate output, until the midpoint of its insertion range lies within
+   0.1 ns of the latest region's.
+#. With scan_clk as the clock, the scan input of u_mux_dmd and of u_mux_hclk
+   gets delay cells, up to twelve, until the mean arrival of its tree lies
+   within 0.1 ns of the mean clk_core arrival.
+#. The constraints are read again, so that the port budgets count from the
+   mean register arrival of the built tree. From here on the flow frees
+   ``scan_en`` and ``test_mode``, which the func constraints hold at 0, so
+   that the resizer buffers their nets (about 8,200 loads on scan_en) and
+   repairs hold on the scan paths with the functional clocks, whose trees
+   scan_clk shares. Timing repair follows.
 
-7.7 Measured clock figures
+The hooks differ from section 7.5 in two points. They cut leaves by sink
+count, which meets the slew rule only where the flops of a leaf lie close
+together, and they hang an SRAM clock pin on the nearest leaf of its region
+with no limit on the distance, so the 0.5 mm rule holds only where a flop
+leaf lies that close. Run r10 is built with these hooks, and its record holds
+its figures to the rules.
+
+7.9 Measured clock figures
 --------------------------
 
-The clock was built in run r09 on the timing-driven placement of the current
-floorplan. The figures below were measured at ss with placement parasitics,
-after the trees, the balance steps and the repair that follows them. Times
-are in ns.
+The clock was built in run r09 on the timing-driven placement of the
+3,110 by 3,000 um floorplan. The figures below were measured at ss with
+placement parasitics, after the trees, the balance steps and the repair that
+follows them. Times are in ns.
 
 ==============  ======  =============  ==========  ==========  ==========
 Region          Sinks   Trunk arrival  Insertion   Insertion   Spread
@@ -725,18 +808,20 @@ Figure                                      Budget           Run r09           S
 ==========================================  ===============  ================  ========
 Insertion delay                             at most 3.5 ns   5.90 to 6.35 ns   missed
 Skew                                        at most 0.6 ns   0.445 ns          met
-Test mux and trunk, at the gate clock pins  1.9 ns           1.70 to 2.21 ns   missed
+Test mux and trunk, at the gate clock pins  1.35 to 1.65 ns  1.70 to 2.21 ns   missed
 Window of the trunk arrivals                0.3 ns           0.51 ns           missed
-Gate and regional tree, to every sink       1.6 ns           3.9 to 4.6 ns     missed
+Gate and regional tree, to every sink       1.95 to 2.15 ns  3.9 to 4.6 ns     missed
 ==========================================  ===============  ================  ========
 
 The regional trees cause most of the miss. Each ``clkbuf_16`` level costs
 0.45 ns at ss unloaded and 0.8 to 1.0 ns where it drives a millimetre or more
-of wire. The readout and combine regions span most of the die, so their
-trees need three levels under the root, each over long wires, and the
-balance then delays the other regions to them. At ff the insertion is
-2.45 ns, the skew 0.244 ns and the trunk window 0.28 ns. The gate enables
-keep at least 6.1 ns of setup and 1.9 ns of hold slack at both corners.
+of wire (run r08). The readout and combine regions of run r09 spread over
+most of the die, so their trees need three levels under the root, each over
+long wires, and the balance then delays the other regions to them. At ff the
+insertion is 2.45 ns, the skew 0.244 ns and the trunk window 0.28 ns. The gate
+enables keep at least 6.1 ns of setup and 1.9 ns of hold slack at both
+corners. The clock of run r10, on the floorplan of section 10, is recorded
+with that run.
 
 ===================
 8 Resets
@@ -899,16 +984,18 @@ read side, so it carries no reset.
 10.1 Outline and utilization
 ----------------------------
 
-The outline is an L. The flow sets a bounding box of 3,110 by 3,000 um with a
+The outline is an L. The flow sets a bounding box of 3,190 by 3,077 um with a
 core margin of 10 um, and the turbo decoder takes the north-east corner as a
-notch of 40% of the box width by 45% of its height. The notch corner is
-snapped to the site and row grid of the core. In runs r03 and r05 it lies at
-(1,866.22, 1,651.04) um, so the notch measures 1,243.8 by 1,349.0 um and the
-L-shaped core area is 7.552 mm2. Utilization is standard cells, taps and
-macros over the L-shaped core area. The target at the first synthesis is
-45%.
+notch of 40% of the box width by 45% of its height, 1,276 by 1,384 um. The
+notch corner is snapped to the site and row grid of the core, and its snapped
+position is given with the pin list of the integration notes and in the
+record of run r10. The die area of 9.82 mm2 is a locked goal. Utilization is
+standard cells, taps and macros over the L-shaped core area, and the target
+is 45%.
 
-The first outline rested on the estimates below.
+The outline was first set from estimates, as a 3,110 by 3,000 um box, and set
+again at RTL freeze from the cell area of run r09. The first outline rested
+on the estimates below.
 
 ======================  ==============
 Item                    Area (mm2)
@@ -921,8 +1008,10 @@ L area at 45%           7.45
 ======================  ==============
 
 An L of 0.82 W H = 7.45 mm2 with a box of nearly square aspect gives about
-3.07 by 2.96 mm, which the flow sets as the 3,110 by 3,000 um box above. The
-utilization measured over the L after placement is listed below.
+3.07 by 2.96 mm, which the flow set as a 3,110 by 3,000 um box. Its notch
+corner lay at (1,866.22, 1,651.04) um, and its L-shaped core area was
+7.552 mm2. The utilization measured over that L after placement is listed
+below.
 
 =============================  ==========  ==========  ==========  ==========
 Item                           Estimate    Run r03     Run r05     Run r09
@@ -939,8 +1028,9 @@ above the target because the cells after repair take 0.69 to 0.73 mm2
 against the 0.51 mm2 estimate. At RTL freeze the outline is derived again
 from run r09. At 45% the 3.576 mm2 of cells, taps and macros need an
 L-shaped core of 7.946 mm2. With the same aspect and the same notch shares
-this is a box of 3,190 by 3,077 um with a notch of 1,276 by 1,384 um (40% by
-45%), against the 3,110 by 3,000 um box that the flow uses now.
+this is the box of 3,190 by 3,077 um with a notch of 1,276 by 1,384 um (40% by
+45%) that the flow now sets. Run r10 is the first run on it, and its
+utilization is given in its run record.
 
 10.2 Notch
 ----------
@@ -965,24 +1055,28 @@ pins on the notch edges can be reached from it.
 10.3 Macro placement
 --------------------
 
-The macros are found by master and instance name, and bank k of each buffer
-always takes slot k. Their lower-left corners and orientations in runs r03
-and r05 are listed below, in um.
+Every macro stands at an outer edge of the L, so that the standard-cell logic
+fills one connected area between them and no clock region surrounds a block
+of macros (section 7.5). The macros are found by master and instance name,
+and bank k of each buffer always takes slot k. The slots below are the
+lower-left corners that the macro script computes from the core box, in um
+before snapping. The snapped corners and orientations of run r10 are in its
+run record (flow messages FLW 911).
 
-==================  ===========  ==========  ==========  =====================
+==================  ===========  ==========  ==========  ======================================
 Macro               Orientation  x           y           Place
-==================  ===========  ==========  ==========  =====================
-TTI bank 0          MY           69.92       67.26       west column
-TTI bank 1          MY           69.92       550.26      west column
-TTI bank 2          MY           69.92       1,033.26    west column
-IR bank 0           MX           1,115.50    1,716.36    north-west arm
-IR bank 1           R180         365.70      1,716.36    north-west arm
-IR bank 2           MX           1,115.50    2,199.36    north-west arm
-IR bank 3           R0           1,115.50    1,033.26    south band
-IR bank 4           R0           1,932.92    1,033.26    south band
-IR bank 5           R0           1,115.50    543.36      south band
-IR bank 6           R0           1,932.92    543.36      south band
-==================  ===========  ==========  ==========  =====================
+==================  ===========  ==========  ==========  ======================================
+TTI bank 0          MY           50.00       50.00       west edge, south-west corner
+TTI bank 1          MY           50.00       533.54      west edge
+TTI bank 2          MY           50.00       1,017.08    west edge
+IR bank 0           see below    50.00       2,610.46    north edge of the arm, north-west corner
+IR bank 1           see below    800.10      2,610.46    north edge of the arm
+IR bank 2           see below    800.10      2,126.92    below IR bank 1
+IR bank 3           see below    1,706.80    50.00       south edge of the band
+IR bank 4           see below    2,456.90    50.00       south-east corner
+IR bank 5           see below    2,456.90    533.54      east edge of the band
+IR bank 6           see below    2,456.90    1,017.08    east edge of the band
+==================  ===========  ==========  ==========  ======================================
 
 The placement follows the data flow from the west edge to the inner corner of
 the L, as sketched below.
@@ -990,111 +1084,125 @@ the L, as sketched below.
 ::
 
      y (mm)
-     3.00 +------------------+
-          |           [IR 2] |   notch 1.24 x 1.35 mm
-          |    [IR 1] [IR 0] |   (turbo decoder)
-     1.65 |                  +------------+
-          | [TTI 2]   [IR 3]  [IR 4]      |   tdec pins on both
- dmd pins | [TTI 1]   [IR 5]  [IR 6]      |   inner edges of the notch
-          | [TTI 0]                       |
-        0 +--------^----^-----------^-----+
-              clk_core  scan        AHB, irq
-          0                  1.87         3.11  x (mm)
+     3.08 +-----------------------+
+          | [IR 0]  [IR 1]        |   notch 1.28 x 1.38 mm
+          |         [IR 2]        |   (turbo decoder)
+     1.69 |                output +----------------+
+ dmd pins |                                [IR 6]  |  tdec pins on both
+          | [TTI 2]     standard-cell      [IR 5]  |  inner edges of the notch
+          | [TTI 1]     logic                      |
+          | [TTI 0]                 [IR 3] [IR 4]  |
+        0 +--------^------^-----^------------------+
+              clk_core   AHB   scan
+          0                   1.91              3.19  x (mm)
 
-The three TTI banks stand in a column 60 um from the west edge of the core,
-bottom bank first. They are mirrored (MY) so that port 0 (clk0, csb0, web0 and
-the low address bits) faces the intake logic in the east and the port 1 data
-faces the readout logic above.
+The three TTI banks stand in a column on the south half of the west edge,
+bottom bank first, 40 um from the core edges. They are mirrored (MY) so that
+port 0 (clk0, csb0, web0 and the low address bits) faces the intake logic in
+the east and the port 1 data faces the readout logic above.
 
-The seven IR banks stand around the inner corner of the L. Bank 0 stands just
-west of the notch and just above its south edge, bank 1 west of bank 0 and
-bank 2 above bank 0. Banks 3 and 5 stand below bank 0 in its column, and
-banks 4 and 6 stand under the notch. A corridor of 200 um between the south
-band and the notch edge holds the combine logic and its gate. Each IR bank
-takes, of R0, MX, MY and R180, the orientation that brings clk0 and clk1
-nearest the mean centre of the seven slots, where the combine gate is
-expected.
-
-Section 7.4 requires every IR bank centre within about 1.2 mm of the combine
-gate. Measured from the centroid of the combine region's sinks in run r06,
-banks 0 to 5 lie 0.28 to 1.21 mm from it and bank 6 lies 1.54 mm from it.
+The seven IR banks stand in two groups around the combine logic. IR banks 0
+and 1 stand at the north edge of the arm and IR bank 2 below IR bank 1. IR
+banks 3 and 4 stand at the south edge of the band and IR banks 5 and 6 above
+IR bank 4 at its east edge. The corridor between the arm's banks and the
+notch's west edge is about 420 um wide and holds the output unit and the tdec
+pins of that edge. The strip between IR bank 6 and the notch's south edge is
+about 250 um high and holds the pins of that edge. Each IR bank takes, of R0,
+MX, MY and R180, the orientation that brings clk0 and clk1 nearest the mean
+centre of the seven slots. The two pins stand at opposite corners in every
+orientation, so the choice moves them little, and each pin gets a leaf buffer
+of its own (section 7.5).
 
 Slots are 67 um apart before snapping, so that every channel between macros
 is at least 60 um wide after it. Snapping puts each macro's left edge on the
 site grid and its top edge 0.8 um above a multiple of 6.9 um, which keeps the
-met5 straps and the row ends clear of the macro pins. The channels of runs
-r03 and r05 are 66.5 to 73.4 um wide, and 134.3 um between the banks on
-either side of the notch's west edge.
+met5 straps and the row ends clear of the macro pins.
 
 Every macro is fixed and keeps a halo of 20 um on all sides, because the
 SRAMs have pins on all four edges. The halo is an empty exclusive region for
 global placement, and the rows under each macro and its halo are removed
-before the taps are placed. Soft placement blockages fill every channel of at
-most 150 um between facing macros, to keep global placement out of its
-mouths.
+before the taps are placed. Rows stay in the rest of each channel and in the
+strip of about 20 um between each macro's halo and the core edge, where
+repair buffers and antenna diodes for the pins on that side can be legalized.
+Soft placement blockages cover every channel of at most 150 um between facing
+macros and every strip of at most 150 um between a macro and the core edge,
+to keep global placement out of them.
+
+The standard cells take about a sixth of the free area (cells and taps
+0.730 mm2 after repair in run r09). A placement density of 0.55 keeps them
+in one area of about 1.3 mm2 rather than spread over the die, so that the
+flops of each region lie close together (section 7.5). The flow sets no
+placement region per clock region, and the extent of each region as placed
+in run r10 is given in its run record.
 
 10.4 Pins
 ---------
 
 The signal pins are placed by edge, as listed below. Positions count from the
-south-west corner of the box.
+south-west corner of the box, and the spans on the outer edges are fractions
+of the edge length.
 
-====================  ========  ===============  ================================================
-Edge                  Layer     Position (um)    Pins, in order
-====================  ========  ===============  ================================================
-West                  met3      600 to 1,350     dmd_valid, dmd_tti_start, dmd_code, dmd_llr
-Notch, west edge      met3      from notch       tdec_ready, tdec_valid, tdec_block_start,
-                                corner upward    tdec_data[0] to tdec_data[47]
-Notch, south edge     met2      from notch       tdec_block_end, tdec_tti_end,
-                                corner east      tdec_data[48] to tdec_data[95]
-South                 met2      793 to 824       clk_core
-South                 met2      840 to 933       clk_dmd, rst_dmd_n, rst_core_n
-South                 met2      933 to 1,711     scan_clk, test_mode, scan_en, scan_in, scan_out
-South                 met2      1,928 to 1,990   hclk, hresetn
-South                 met2      1,990 to 3,048   AHB-Lite, irq
-====================  ========  ===============  ================================================
+====================  ========  ======================  ================================================
+Edge                  Layer     Position (um)           Pins, in order
+====================  ========  ======================  ================================================
+Notch, west edge      met3      from 20 um above the    tdec_ready, tdec_valid, tdec_block_start,
+                                notch corner upward     tdec_data[0] to tdec_data[47]
+Notch, south edge     met2      from 20 um east of the  tdec_block_end, tdec_tti_end,
+                                notch corner eastward   tdec_data[48] to tdec_data[95]
+West                  met3      1,477 to 1,785          dmd_valid, dmd_tti_start, dmd_code, dmd_llr
+South                 met2      813 to 845              clk_core
+South                 met2      861 to 925              clk_dmd, rst_dmd_n, rst_core_n
+South                 met2      925 to 957              hclk, hresetn
+South                 met2      957 to 1,563            AHB-Lite, irq
+South                 met2      1,563 to 1,675          scan_clk, test_mode, scan_en, scan_in, scan_out
+====================  ========  ======================  ================================================
 
 The handshake pins of the turbo decoder link sit at the inner corner. The
-notch pins are spread evenly on the track grid of their layer, over each edge
-less 20 um at either end, and reach 2 um into the L.
+notch pins lie on the track grid of their layer, within about 400 um of the
+inner corner, at 7.48 um (11 met3 tracks) on the west edge and 7.82 um (17
+met2 tracks) on the south edge, and reach 2 um into the L. The demodulator
+pins stand above the TTI column, beside the interface registers, and the
+south pins lie between the TTI column and IR bank 3, under their logic. No
+signal pin lies on the north edge of the arm or the east edge of the band.
+The pins of the built floorplan are listed in the integration notes, section
+2, which ``make pin-list`` writes from the floorplan database.
 
-clk_core enters the south edge about 0.81 mm from the south-west corner. The
-inner corner then lies (1.866 - 0.81) + 1.651 = 2.71 mm (Manhattan) from the
-pin, at the trunk reach of section 7.4. The output branch of run r06 measured
-2.72 mm.
+clk_core enters the south edge about 0.83 mm from the south-west corner, just
+east of the TTI column. The trunk runs from there to each gate at its sinks'
+centroid. Its branch lengths and buffer counts are in the trunk messages of
+run r10 (FLW 933).
 
 10.5 Routing
 ------------
 
-Signals are routed on met1 to met4. Global routing of run r06, on the
-placement of run r03, did not converge and was stopped after 30 iterations
-with 12,925 cells overflowing. Of these, 8,595 lie over the SRAMs, 1,114 in
-the notch and 2,818 in the logic. Every SRAM blocks met1 to met4 with its
+Signals are routed on met1 to met4. Every SRAM blocks met1 to met4 with its
 obstructions and its met4 supply ring, so all traffic must cross the channels
 between the macros and the corridors beside them.
 
-A scratch global route of run r05's placement found the cause: 68 nets from
-cells stranded in the macro channels and behind the TTI column ran straight
-across SRAMs, and the output unit, held in a 67 um strip beside the notch by
-its pins, spilled wires into the notch. The floorplan was changed for it in
-commit ccda9dc, so the macro positions and pin spans of sections
-10.3 and 10.4 describe runs r03 and r05 only. The changes are listed below.
+Global routing of run r06, on the placement of run r03, did not converge and
+was stopped after 30 iterations with 12,925 cells overflowing, 8,595 of them
+over the SRAMs, 1,114 in the notch and 2,818 in the logic. Cells stranded in
+the macro channels and behind the TTI column ran nets across SRAMs, and the
+output unit spilled wires into the notch. The floorplan of commit ccda9dc
+(runs r07 to r09) fixed this, and run r09 routed on it with no global-route
+overflow and no detailed-routing violation. Its clock regions then spread
+over most of the die (section 7.9), so the floorplan of run r10 moves every
+macro to an outer edge. The settings of both floorplans are listed below.
 
-==================================  ==========================================
-Setting                             Value after the change
-==================================  ==========================================
-Macro halo                          35 um (rows leave every 67 um channel)
-TTI column offset from the core     40 um (no rows behind it)
-Corridor at the notch's west edge   200 um, the arm banks moved west
-tdec pin span on each notch edge    within 400 um of the inner corner
-Far end of the arm                  no rows, hard blockage, like the notch
-Placement                           routability driven, density 0.40
-==================================  ==========================================
-
-A global placement of the r05 RTL with these settings, legalized without the
-resizer's repair, routed globally with an overflow of 12 in 10 cells. No
-repaired, clock-tree or detailed-routed database of this floorplan exists
-yet.
+==================================  ==============================  ==================================
+Setting                             Runs r07 to r09                 Run r10
+==================================  ==============================  ==================================
+Box                                 3,110 by 3,000 um               3,190 by 3,077 um
+Macros                              TTI column at the west edge,    every macro at an outer edge
+                                    IR banks at the inner corner
+Macro halo                          35 um (no rows in channels)     20 um
+Offset from the core edges          40 um (TTI column)              40 um (every macro)
+Corridor at the notch's west edge   200 um                          about 420 um
+Far end of the arm                  no rows, hard blockage          IR banks 0 and 1
+Soft blockages                      channels of at most 150 um      channels and edge strips
+tdec pin span                       within 400 um of the corner     within 400 um of the corner
+Placement                           routability driven, 0.40        routability driven, 0.55
+==================================  ==============================  ==================================
 
 ========================
 11 Power Grid
@@ -1106,8 +1214,9 @@ are kept to the pitch that the drop needs. The supply pins are the strap ends
 on the outer edges of the L, and the IR-drop check takes those points as its
 sources.
 
-The grid is sized for the power below. The figures are estimates until the
-workload run gives the activity.
+The grid is sized for the power below. The figures are estimates. Sign-off's
+power check on the workload activity gave 81.96 mW at tt in run r09, of
+which 49.32 mW in the SRAMs.
 
 ============================================  ============
 Contribution                                  Power (mW)
@@ -1150,6 +1259,9 @@ straps between the edge pins and the far parts of the L.
 
 11.2 Worst path
 ---------------
+
+The estimates of this section and the next two were made on the 3,110 by
+3,000 um outline of runs r03 to r09.
 
 Each SRAM draws 8 mW (4.44 mA) into the two met4 sides of its ring. About 7.7
 met5 straps of each net cross a ring, so a strap takes 0.29 mA at each ring
@@ -1454,3 +1566,4 @@ reason from a report, a review or a failing test, and its commit names it.
 The layout of run r09 was built from the RTL before that change. Each of the
 three edited modules was proved equal to its previous version from a zero
 start (ABC ``dprove``), and the bench gives the same figures on both.
+Run r10 is the first layout of the frozen RTL.
