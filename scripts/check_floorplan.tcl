@@ -20,9 +20,15 @@ proc verdict {ok what} {
 # Targets
 # ----------------------------------------------------------------------------
 
-set max_utilization  55.0
+set box_width        3190.0
+set box_height       3077.0
+set notch_width      1276.0
+set notch_height     1384.0
+set die_area_range   {9.72 9.91}
 set notch_width_pct  40
 set notch_height_pct 45
+set utilization      45.0
+set region_side      1100.0
 set min_channel      60.0
 set halo             20.0
 set strap_pitch      6.9
@@ -62,6 +68,8 @@ proc setting {key} {
 
 verdict {[setting MIN_ROUTING_LAYER] eq "met1"}           "signal routing starts on met1 ([setting MIN_ROUTING_LAYER])"
 verdict {[setting MAX_ROUTING_LAYER] eq "met4"}           "signal routing ends on met4 ([setting MAX_ROUTING_LAYER])"
+verdict {[setting DIE_WIDTH] == $box_width}              "box width is $box_width um ([setting DIE_WIDTH])"
+verdict {[setting DIE_HEIGHT] == $box_height}            "box height is $box_height um ([setting DIE_HEIGHT])"
 verdict {[setting NOTCH_WIDTH_PCT] == $notch_width_pct}   "notch width is $notch_width_pct% of the box ([setting NOTCH_WIDTH_PCT])"
 verdict {[setting NOTCH_HEIGHT_PCT] == $notch_height_pct} "notch height is $notch_height_pct% of the box ([setting NOTCH_HEIGHT_PCT])"
 verdict {[setting CORNERS] eq "slow fast"}                "flow repairs at the slow and fast corners ([setting CORNERS])"
@@ -78,20 +86,44 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-set notch_x [expr {[$die xMax] * (100 - $notch_width_pct) / 100}]
-set notch_y [expr {[$die yMax] * (100 - $notch_height_pct) / 100}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 
-# Notch as the obstructions give it; every routing layer is covered
+set die_width  [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set die_area   [expr {$die_width * $die_height / 1e6}]
+verdict {abs($die_width - $box_width) <= $site_width && abs($die_height - $box_height) <= $row_height} \
+  [format "box %.2f x %.2f um is %.0f x %.0f within one site and one row" $die_width $die_height $box_width $box_height]
+verdict {$die_area >= [lindex $die_area_range 0] && $die_area <= [lindex $die_area_range 1]} \
+  [format "die area %.3f mm2 within %.2f to %.2f" $die_area {*}$die_area_range]
+
+# Notch as the obstructions give it: the largest one at the north-east corner
+# of the die sets the corner, and every routing layer must cover it
+set notch_x [$die xMax]
+set notch_y [$die yMax]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]
+      && [$box xMin] <= $notch_x && [$box yMin] <= $notch_y} {
+    set notch_x [$box xMin]
+    set notch_y [$box yMin]
+  }
+}
 set covered {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {abs([$box xMin] - $notch_x) < 3 * $dbu && abs([$box yMin] - $notch_y) < 3 * $dbu
       && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
     lappend covered [[$box getTechLayer] getName]
-    set notch_x [$box xMin]
-    set notch_y [$box yMin]
   }
 }
+
+# The corner is snapped to the site and row grid
+set cut_width  [expr {([$die xMax] - $notch_x) / $dbu}]
+set cut_height [expr {([$die yMax] - $notch_y) / $dbu}]
+verdict {abs($cut_width - $notch_width) <= $site_width && abs($cut_height - $notch_height) <= $row_height} \
+  [format "notch %.2f x %.2f um at the north-east corner is %.0f x %.0f within one site and one row" \
+     $cut_width $cut_height $notch_width $notch_height]
 foreach layer {met1 met2 met3 met4 met5} {
   verdict {$layer in $covered} "notch obstructs $layer"
 }
@@ -152,10 +184,34 @@ foreach inst [$block getInsts] {
     incr in_cutout [in_notch [$inst getBBox]]
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-puts [format "INFO  L core %.0f um2, cells %d (%.0f um2), macros %.0f um2, utilization %.1f%%" \
-  $l_area $cells $cell_area $macro_area $utilization]
-verdict {$utilization <= $max_utilization} [format "utilization over the L %.1f%% <= %.1f%%" $utilization $max_utilization]
+set measured [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+puts [format "INFO  L core %.0f um2, cells %d (%.0f um2), macros %.0f um2, utilization %.2f%%" \
+  $l_area $cells $cell_area $macro_area $measured]
+
+# Tolerance from the outline grid. The L of a box grown by one site and one
+# row, with the same margin and notch shares, sets the smallest step.
+proc outline_area {width height margin} {
+  upvar notch_width_pct width_pct notch_height_pct height_pct
+  return [expr {($width - 2 * $margin) * ($height - 2 * $margin)
+                - ($width * $width_pct / 100.0 - $margin) * ($height * $height_pct / 100.0 - $margin)}]
+}
+set margin    [expr {([$core xMin] - [$die xMin]) / $dbu}]
+set grown     [outline_area [expr {$die_width + $site_width}] [expr {$die_height + $row_height}] $margin]
+set tolerance [expr {$utilization * (1.0 - [outline_area $die_width $die_height $margin] / $grown)}]
+puts [format "INFO  one site and one row of outline add %.0f um2 to the L, or %.3f points of utilization" \
+  [expr {$grown - [outline_area $die_width $die_height $margin]}] $tolerance]
+# The outline was derived from the routed cells of the frozen RTL, so the
+# figure is held on a routed database. CI's quick placement (CHECK_HOLD =
+# outline) reports it without a verdict.
+proc held {ok what} {
+  if {[info exists ::env(CHECK_HOLD)] && $::env(CHECK_HOLD) eq "outline"} {
+    puts "NOT HELD  $what (CHECK_HOLD = outline)"
+  } else {
+    verdict [uplevel 1 [list expr $ok]] $what
+  }
+}
+held {abs($measured - $utilization) <= $tolerance} \
+  [format "utilization over the L %.3f%% is %.1f%% within %.3f points" $measured $utilization $tolerance]
 verdict {$unplaced == 0}  "every instance is placed ($unplaced unplaced)"
 verdict {$in_cutout == 0} "no cell inside the notch ($in_cutout)"
 
@@ -258,6 +314,89 @@ verdict {[llength $misplaced] == 0} "signal pins on their edges [lrange $misplac
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 verdict {[$clock_pin xMin] < 0.3 * [$die xMax]} \
   [format "clk_core at %.0f um from the south-west corner" [expr {[$clock_pin xMin] / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Clock regions
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [file normalize [info script]]] .. flow clock_utils.tcl]
+
+set regions {
+  intake  u_clocks.u_gate_intake.u_cell  GCLK
+  readout u_clocks.u_gate_readout.u_cell GCLK
+  combine u_clocks.u_gate_combine.u_cell GCLK
+  output  u_clocks.u_gate_output.u_cell  GCLK
+  free    u_clocks.u_buf_free.u_cell     X
+}
+
+# Planted fault, in this session only: one flop of the output region moved
+# to the south-west corner of the core
+if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) eq "1"} {
+  set net [[[$block findInst u_clocks.u_gate_output.u_cell] findITerm GCLK] getNet]
+  foreach iterm [branch_sinks $net] {
+    set victim [$iterm getInst]
+    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$victim getMaster] getName]]} {
+      break
+    }
+  }
+  $victim setLocation [$core xMin] [$core yMin]
+  puts "INFO  fault planted, [$victim getName] moved to the south-west corner of the core"
+}
+
+# Before the tree each output net holds its sinks, after it the sinks hang
+# below the tree's buffers, which branch_sinks walks through
+puts [format "INFO  %-8s %6s %5s %6s %30s %8s %8s" region flops srams other "flop box (um)" width height]
+foreach {region name pin} $regions {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    verdict 0 "clock region $region has no instance $name"
+    continue
+  }
+  set flops    0
+  set srams    0
+  set other    0
+  set unplaced 0
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [branch_sinks [[$inst findITerm $pin] getNet]] {
+    set sink [$iterm getInst]
+    if {[[$sink getMaster] isBlock]} {
+      incr srams
+      continue
+    }
+    if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$sink getMaster] getName]]} {
+      incr other
+      continue
+    }
+    incr flops
+    if {![$sink isPlaced]} {
+      incr unplaced
+      continue
+    }
+    set box [$sink getBBox]
+    set x0 [expr {min($x0, [$box xMin] / $dbu)}]
+    set y0 [expr {min($y0, [$box yMin] / $dbu)}]
+    set x1 [expr {max($x1, [$box xMax] / $dbu)}]
+    set y1 [expr {max($y1, [$box yMax] / $dbu)}]
+  }
+  set placed [expr {$flops > 0 && $unplaced == 0}]
+  set span_x [expr {$placed ? $x1 - $x0 : 0.0}]
+  set span_y [expr {$placed ? $y1 - $y0 : 0.0}]
+  set corners [expr {$placed ? [format "%.0f %.0f %.0f %.0f" $x0 $y0 $x1 $y1] : "$unplaced unplaced"}]
+  puts [format "INFO  %-8s %6d %5d %6d %30s %8.0f %8.0f" $region $flops $srams $other $corners $span_x $span_y]
+
+  # The flops of each gated region lie within about 1 mm by 1 mm, held here
+  # at 1.1 mm; SRAM clock pins have leaves of their own and are left out.
+  # The free branch holds the enable registers and synchronizers of every
+  # region, so it is reported only.
+  if {$region ne "free"} {
+    set figure [expr {$placed ? [format "%.0f x %.0f" $span_x $span_y] : "$unplaced of $flops unplaced"}]
+    held {$placed && $span_x <= $region_side && $span_y <= $region_side} \
+      [format "%s flops lie within %.0f x %.0f um (%s)" $region $region_side $region_side $figure]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -46,7 +46,7 @@ step function signoff_step build/ci/function.log signoff/hsdsch_harq.toml \
 # Flow through global placement, the floorplan check and the early check
 placed=build/flow/results/sky130hd/hsdsch_harq/base/ci_place.odb
 step place           make -s ci-place
-step floorplan-check make -s check-floorplan CHECK_ODB="$placed"
+step floorplan-check make -s check-floorplan CHECK_ODB="$placed" CHECK_HOLD=outline
 step early           signoff_step build/ci/early.log signoff/hsdsch_harq.toml \
   --early "$placed" --out build/signoff/ci_early
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # clock_check.sh
-# clk_core clock checks at the ss and ff corners
+# clk_core clock checks at ss and ff, clock-pin slew at tt
 # ============================================================================
 set -uo pipefail
 
@@ -16,18 +16,24 @@ if [ -z "$odb" ] || [ ! -f "$odb" ]; then
 fi
 mkdir -p "$out"
 
+# Five checks each at ss and ff, and the clock-pin slew at tt
+expected=11
+corners="ss ff tt"
+
 status=0
-for corner in ss ff; do
+logs=()
+for corner in $corners; do
   CLOCK_ODB=$odb CLOCK_CORNER=$corner \
     openroad -no_init -no_splash -exit -threads 1 scripts/clock_check.tcl >"$out/$corner.log" 2>&1 || status=1
   grep -E '^(clock|CLOCK)' "$out/$corner.log"
+  logs+=("$out/$corner.log")
 done
 
-passed=$(grep -h -c '^CLOCK .* PASS:' "$out/ss.log" "$out/ff.log" | paste -sd+ | bc)
-missed=$(grep -h '^CLOCK .* FAIL:' "$out/ss.log" "$out/ff.log" | awk '{print $2 "/" $3}' | paste -sd' ')
-if [ "$status" -eq 0 ] && [ "$passed" -eq 10 ]; then
-  echo "CLOCK CHECK PASS: 10 of 10 checks at ss and ff on $odb"
+passed=$(grep -h -c '^CLOCK .* PASS:' "${logs[@]}" | paste -sd+ | bc)
+missed=$(grep -h '^CLOCK .* FAIL:' "${logs[@]}" | awk '{print $2 "/" $3}' | paste -sd' ')
+if [ "$status" -eq 0 ] && [ "$passed" -eq "$expected" ]; then
+  echo "CLOCK CHECK PASS: $expected of $expected checks at ss, ff and tt on $odb"
 else
-  echo "CLOCK CHECK FAIL: $passed of 10 checks passed on $odb; missed: ${missed:-script error, see $out}"
+  echo "CLOCK CHECK FAIL: $passed of $expected checks passed on $odb; missed: ${missed:-script error, see $out}"
   exit 1
 fi

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_check.tcl
-# clk_core tree, trunk, gating and enable checks
+# clk_core tree, trunk, gating, enable and slew checks
 # ============================================================================
 
 set odb    $::env(CLOCK_ODB)
@@ -13,9 +13,11 @@ set max_skew       0.6
 set max_trunk      0.3
 set min_coverage   90.0
 set sram_pins      20
+set max_slew       0.150
 
 set corner_libs [dict create \
   ss $kit/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  tt $kit/sky130_fd_sc_hd__tt_025C_1v80.lib \
   ff $kit/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 
 set failures 0
@@ -43,8 +45,18 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Planted faults, in this session only: one SRAM clock pin moved to the
-# ungated clk_core pin, and a false path on the intake gate's enable
+# ungated clk_core pin, a false path on the intake gate's enable, and the
+# leaf buffer of that SRAM's other clock pin cut to the smallest size
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "1"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram} {
@@ -56,7 +68,10 @@ if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) eq "1"} {
   $clock disconnect
   $clock connect [[$block findBTerm clk_core] getNet]
   set_false_path -to [get_pins u_clocks.u_gate_intake.u_cell/GATE]
-  puts "clock: faults planted, [$victim getName]/clk1 on the clk_core pin, intake enable false path"
+  set leaf [[driver_of [[$victim findITerm clk0] getNet]] getInst]
+  $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+  puts "clock: faults planted, [$victim getName]/clk1 on the clk_core pin, intake enable false path,\
+    [$leaf getName] cut to clkbuf_1"
 }
 
 set spef_variable CLOCK_SPEF_[string toupper $corner]
@@ -92,6 +107,125 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $flop_pins] clk_core flops, [llength $macro_pins] SRAM clock pins"
 
+# ----------------------------------------------------------------------------
+# Clock path and branch of each sink
+# ----------------------------------------------------------------------------
+
+# A path is the list of cell inputs from the clk_core pin to the sink. In
+# functional mode the test mux passes A0, and a gate or buffer passes its
+# clock input.
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {lclkp_[0-9]+$} $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {__mux2_[0-9]+$} $master]} {
+    return [$inst findITerm A0]
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+array set paths {}
+proc clock_path {net depth} {
+  global paths
+  if {[info exists paths($net)]} {
+    return $paths($net)
+  }
+  if {"clk_core" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    return [set paths($net) {}]
+  }
+  set driver [driver_of $net]
+  set input  [expr {$driver eq "NULL" ? "NULL" : [clock_input [$driver getInst]]}]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || $depth > 64} {
+    return [set paths($net) broken]
+  }
+  set above [clock_path [$input getNet] [expr {$depth + 1}]]
+  if {$above eq "broken"} {
+    return [set paths($net) broken]
+  }
+  return [set paths($net) [concat $above [list $input]]]
+}
+
+set branches {intake readout combine output free}
+set branch_of {}
+set path_of   {}
+foreach pin [concat $flop_pins $macro_pins] {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set path   [expr {[$iterm getNet] eq "NULL" ? "broken" : [clock_path [$iterm getNet] 0]}]
+  set branch none
+  if {$path ne "broken"} {
+    foreach input $path {
+      if {[regexp {^u_clocks\.u_(gate|buf)_([a-z]+)\.u_cell$} [[$input getInst] getName] -> kind name]} {
+        set branch $name
+      }
+    }
+  }
+  dict set branch_of $pin $branch
+  dict set path_of   $pin $path
+}
+
+proc pin_kind {pin} {
+  return [expr {[[[sta::sta_to_db_pin $pin] getInst] isBlock] ? "sram" : "flop"}]
+}
+
+# ============================================================================
+# Clock-pin slew at tt
+# ============================================================================
+
+# The tt session checks only the transition at every sink, the larger of rise
+# and fall. Insertion, skew, trunk, gating and enables belong to ss and ff.
+if {$corner eq "tt"} {
+  set worst     0.0
+  set worst_pin none
+  set over      0
+  set missing   0
+  set branch_worst {}
+  foreach pin [concat $flop_pins $macro_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      incr missing
+      puts "clock: no clk_core arrival at [get_full_name $pin]"
+      continue
+    }
+    set key [dict get $branch_of $pin],[pin_kind $pin]
+    if {![dict exists $branch_worst $key] || $slew > [dict get $branch_worst $key]} {
+      dict set branch_worst $key $slew
+    }
+    if {$slew > $max_slew} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst     $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock: %-8s %10s %10s" branch "flops ps" "srams ps"]
+  foreach branch [concat $branches none] {
+    set figures {}
+    foreach kind {flop sram} {
+      lappend figures [expr {[dict exists $branch_worst $branch,$kind] ? \
+        [format %.0f [expr {1000 * [dict get $branch_worst $branch,$kind]}]] : "-"}]
+    }
+    if {$figures ne {- -}} {
+      puts [format "clock: %-8s %10s %10s" $branch {*}$figures]
+    }
+  }
+  puts [format "clock: worst slew %.0f ps at %s" [expr {1000 * $worst}] $worst_pin]
+  set complete [expr {[llength $flop_pins] > 0 && [llength $macro_pins] == $sram_pins && $missing == 0}]
+  verdict slew [expr {$complete && $worst <= $max_slew}] \
+    [format "%.0f ps worst, %d of %d sinks over, %d without arrival (limit %.0f ps)" \
+       [expr {1000 * $worst}] $over [expr {[llength $flop_pins] + [llength $macro_pins]}] $missing \
+       [expr {1000 * $max_slew}]]
+  exit [expr {$failures ? 1 : 0}]
+}
+
 # ============================================================================
 # (a) Insertion delay and skew
 # ============================================================================
@@ -104,6 +238,7 @@ set earliest 1e9
 set late_pin  none
 set early_pin none
 set missing  0
+set arrival_of {}
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -111,6 +246,7 @@ foreach pin $sinks {
     puts "clock: no clk_core arrival at [get_full_name $pin]"
     continue
   }
+  dict set arrival_of $pin $arrival
   if {$arrival > $latest} {
     set latest   $arrival
     set late_pin [get_full_name $pin]
@@ -128,6 +264,45 @@ verdict insertion [expr {$complete && $latest <= $max_insertion}] \
   [format "%.3f ns over %d sinks, %d without arrival (limit %.1f)" $latest [llength $sinks] $missing $max_insertion]
 verdict skew [expr {$complete && $skew <= $max_skew}] \
   [format "%.3f ns (limit %.1f)" $skew $max_skew]
+
+# Branches, with flops and SRAM clock pins apart
+set ranges {}
+dict for {pin arrival} $arrival_of {
+  foreach key [list [dict get $branch_of $pin],[pin_kind $pin] all,[pin_kind $pin]] {
+    if {[dict exists $ranges $key]} {
+      lassign [dict get $ranges $key] count low high
+      dict set ranges $key [list [incr count] [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    } else {
+      dict set ranges $key [list 1 $arrival $arrival]
+    }
+  }
+}
+puts [format "clock: %-8s %6s %8s %8s %6s %8s %8s" branch flops first last srams first last]
+foreach branch [concat $branches none all] {
+  if {$branch eq "none" && ![dict exists $ranges none,flop] && ![dict exists $ranges none,sram]} {
+    continue
+  }
+  set line [format "clock: %-8s" $branch]
+  foreach kind {flop sram} {
+    if {[dict exists $ranges $branch,$kind]} {
+      append line [format " %6d %8.3f %8.3f" {*}[dict get $ranges $branch,$kind]]
+    } else {
+      append line [format " %6d %8s %8s" 0 - -]
+    }
+  }
+  puts $line
+}
+foreach pin $macro_pins {
+  if {[dict exists $arrival_of $pin]} {
+    puts [format "clock: sram %-8s %8.3f ns at %s" [dict get $branch_of $pin] [dict get $arrival_of $pin] [get_full_name $pin]]
+  }
+}
+foreach kind {sram flop} label {"SRAM clock pins" "flops"} {
+  if {[dict exists $ranges all,$kind]} {
+    lassign [dict get $ranges all,$kind] count low high
+    puts [format "clock: %s, %d: earliest %.3f latest %.3f skew %.3f ns" $label $count $low $high [expr {$high - $low}]]
+  }
+}
 
 # ============================================================================
 # (b) Trunk arrivals at the regional gates
@@ -154,17 +329,8 @@ verdict trunk [expr {[llength $arrivals] == 4 && $spread <= $max_trunk}] \
 # (c) Gating coverage
 # ============================================================================
 
-# Each sink is traced net by net back to the clk_core pin. In functional
-# mode the test mux passes A0, and a gate or buffer passes its clock input.
+# Each sink is traced net by net back to the clk_core pin
 array set behind {}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc gate_behind {net depth} {
   global behind
@@ -181,23 +347,12 @@ proc gate_behind {net depth} {
 
   set inst   [$driver getInst]
   set master [[$inst getMaster] getName]
-  set inputs {}
-  if {[regexp {lclkp_[0-9]+$} $master]} {
-    set inputs [list [$inst findITerm CLK]]
-  } elseif {[regexp {__mux2_[0-9]+$} $master]} {
-    set inputs [list [$inst findITerm A0]]
-  } else {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs $iterm
-      }
-    }
-  }
-  if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+  set input  [clock_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
     return [set behind($net) broken]
   }
 
-  set result [gate_behind [[lindex $inputs 0] getNet] [expr {$depth + 1}]]
+  set result [gate_behind [$input getNet] [expr {$depth + 1}]]
   set name [string map {\\ {}} [$inst getName]]
   if {$result ne "broken" && [regexp {lclkp_[0-9]+$} $master]
       && [regexp {^u_clocks\.u_gate_([a-z]+)\.u_cell$} $name -> region]} {
@@ -281,6 +436,76 @@ foreach gate $gates {
 }
 verdict enable [expr {$enable_faults == 0 && $worst_setup >= 0.0 && $worst_hold >= 0.0}] \
   [format "worst setup %.3f ns, worst hold %.3f ns, %d untimed" $worst_setup $worst_hold $enable_faults]
+
+# ============================================================================
+# (e) Insertion by stage
+# ============================================================================
+
+# The latest sink of each branch, from the clk_core pin: the test mux, the
+# trunk up to the gate's clock pin, the gate, then one stage from each tree
+# cell's input to the next, so that the stages add up to the sink's arrival.
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin  [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "no pin $name on the clock path"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc cell_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+foreach branch $branches {
+  set worst ""
+  dict for {pin arrival} $arrival_of {
+    if {[dict get $branch_of $pin] eq $branch && ($worst eq "" || $arrival > [dict get $arrival_of $worst])} {
+      set worst $pin
+    }
+  }
+  if {$worst eq ""} {
+    puts "clock: $branch has no sink with a clk_core arrival"
+    continue
+  }
+  set path [dict get $path_of $worst]
+  set gate -1
+  foreach input $path {
+    if {[regexp {^u_clocks\.u_(gate|buf)_} [[$input getInst] getName]]} {
+      set gate [lsearch -exact $path $input]
+    }
+  }
+  set total [dict get $arrival_of $worst]
+  puts [format "clock: %-8s stages to %s, %.3f ns" $branch [get_full_name $worst] $total]
+  if {$gate < 1} {
+    puts "clock:   path not traced through a gate"
+    continue
+  }
+
+  set mux_out   [pin_arrival [cell_output [[lindex $path 0] getInst]]]
+  set gate_in   [pin_arrival [lindex $path $gate]]
+  set gate_out  [pin_arrival [cell_output [[lindex $path $gate] getInst]]]
+  set cell_name [expr {$branch eq "free" ? "free buffer" : "gate"}]
+  puts [format "clock:   %-36s %7.3f" "port to mux output" $mux_out]
+  puts [format "clock:   %-36s %7.3f" "trunk, [expr {$gate - 1}] cells" [expr {$gate_in - $mux_out}]]
+  puts [format "clock:   %-36s %7.3f" $cell_name [expr {$gate_out - $gate_in}]]
+
+  set inputs [lrange $path [expr {$gate + 1}] end]
+  set next   [expr {[llength $inputs] ? [pin_arrival [lindex $inputs 0]] : $total}]
+  puts [format "clock:   %-36s %7.3f" "$cell_name output to the tree" [expr {$next - $gate_out}]]
+  foreach input $inputs following [concat [lrange $inputs 1 end] [list ""]] {
+    set from [pin_arrival $input]
+    set to   [expr {$following eq "" ? $total : [pin_arrival $following]}]
+    set inst [$input getInst]
+    puts [format "clock:   %-36s %7.3f  %s" [$inst getName] [expr {$to - $from}] \
+      [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]]
+  }
+}
 
 if {$failures} {
   exit 1
