@@ -96,17 +96,25 @@ ci-place:
 	CI_GLOBAL_ODB=$(RESULTS)/3_3_place_gp.odb CI_PLACE_ODB=$(CI_PLACE) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/ci_legalize.tcl
 
+# FLOORPLAN_FAULT=1 moves one flop of the output region to the south-west
+# corner of the core, in the check's own session, to show the region check fail
+# CHECK_HOLD=outline reports utilization and region boxes without a verdict,
+# for CI's quick placement
+FLOORPLAN_FAULT ?= 0
+CHECK_HOLD      ?= all
 check-floorplan:
-	CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=flow/config.mk \
+	CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=flow/config.mk FLOORPLAN_FAULT=$(FLOORPLAN_FAULT) CHECK_HOLD=$(CHECK_HOLD) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 early:
 	signoff run signoff/hsdsch_harq.toml --early $(CHECK_ODB) --out $(BUILD)/signoff/early
 
-# Supply feed points for signoff, from the grid's edge pins
+# Supply feed points for signoff, from the grid's edge pins. make signoff
+# names the database that it signs off.
+POWER_ODB ?= $(RESULTS)/2_floorplan.odb
 power-sources:
-	POWER_ODB=$(RESULTS)/2_floorplan.odb POWER_TOML=signoff/hsdsch_harq.power.toml \
-	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	POWER_ODB=$(POWER_ODB) POWER_TOML=signoff/hsdsch_harq.power.toml \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/power_sources.tcl
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/sky130hd/hsdsch_harq/$(FLOW_VARIANT)
@@ -138,9 +146,10 @@ ci:
 # Databases under check, and a planted fault (1) that each check must catch:
 #   XCHECK_FAULT  hreadyout without its reset value, in a copy of the RTL
 #   SCAN_FAULT    one chain-2 flop clocked by clk_dmd, in the written netlist
-#   CLOCK_FAULT   one SRAM clock pin ungated and a false path on one enable
-# clock-check estimates parasitics from placement unless CLOCK_SPEF_SS and
-# CLOCK_SPEF_FF name extracted ones.
+#   CLOCK_FAULT   one SRAM clock pin ungated, a false path on one enable, and
+#                 the leaf buffer of that SRAM's other clock pin cut to clkbuf_1
+# clock-check estimates parasitics from placement unless CLOCK_SPEF_SS,
+# CLOCK_SPEF_FF and CLOCK_SPEF_TT (for the clock-pin slew) name extracted ones.
 SCAN_ODB     ?= $(RESULTS)/3_place.odb
 CLOCK_ODB    ?= $(RESULTS)/4_cts.odb
 XCHECK_FAULT ?= 0
@@ -196,3 +205,54 @@ eco-supplies:
 	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/eco_supplies.tcl
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+
+# ----------------------------------------------------------------------------
+# Pin list
+# ----------------------------------------------------------------------------
+
+# Signal pins per edge, notch edges first, for the integration notes
+ODB ?= $(RESULTS)/2_floorplan.odb
+
+.PHONY: pin-list
+pin-list:
+	PIN_ODB=$(ODB) PIN_RST=doc/integration_pins.rst \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_list.tcl
+
+# ----------------------------------------------------------------------------
+# Routed-database repair
+# ----------------------------------------------------------------------------
+
+# Setup, hold, slew and capacitance repair on the routed database of
+# FLOW_VARIANT in the mode ECO_MODE, routed and filled into the variant
+# ECO_VARIANT, which the flow's own steps then finish and stream. The input
+# is 6_final.odb, and ECO_INPUT can name 5_route.odb instead. SPEF_SLOW and
+# SPEF_FAST name sign-off's parasitics of that database, such as
+# build/signoff/hsdsch_harq/parasitics/ss_100C_1v60.spef and
+# ff_n40C_1v95.spef. Without them the repair works on global-route estimates.
+#
+# OpenROAD cannot hold func and shift in one session, so shift hold is
+# repaired by a second pass on the first one's result, with the parasitics
+# that the first pass extracted:
+#   make eco-route FLOW_VARIANT=base_eco ECO_VARIANT=base_eco_shift ECO_MODE=shift \
+#     SPEF_SLOW=build/flow/results/sky130hd/hsdsch_harq/base_eco/eco_slow.spef \
+#     SPEF_FAST=build/flow/results/sky130hd/hsdsch_harq/base_eco/eco_fast.spef
+ECO_VARIANT       ?= $(FLOW_VARIANT)_eco
+ECO_INPUT         ?= $(RESULTS)/6_final.odb
+ECO_MODE          ?= func
+ECO_SETUP_MARGIN  ?= 0.0
+ECO_HOLD_MARGIN   ?= 0.05
+SPEF_SLOW         ?=
+SPEF_FAST         ?=
+ECO_ROUTE_RESULTS := $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(ECO_VARIANT)
+ECO_ROUTE_LOGS    := $(WORK_HOME)/logs/sky130hd/hsdsch_harq/$(ECO_VARIANT)
+
+.PHONY: eco-route
+eco-route:
+	mkdir -p $(ECO_ROUTE_RESULTS)
+	ECO_INPUT=$(ECO_INPUT) ECO_MODE=$(ECO_MODE) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(ECO_ROUTE_LOGS)/eco_route.log $(ECO_ROUTE_RESULTS)/eco_route.log
+	cp $(ECO_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_ROUTE_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_ROUTE_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -2,6 +2,10 @@
 hsdsch_harq Design Review
 #############################################################
 
+=====================================================
+1 Architecture and Clock Budget
+=====================================================
+
 Each row below is a case that failed on the architecture as first drawn, with
 its severity, the fix now in the design and the bench run or script that
 covers it. Rows R2-1 to R2-5 were found in a later pass over the same
@@ -224,3 +228,198 @@ and its record gives their figures.
        trunk is balanced to about 0.1 ns.
      - clock check on run r10 (skew at ss and ff), signoff slack check on
        run r10 at ss and ff with the 5% derate
+
+=====================================================
+2 Floorplan and Clock Structure of Run r10
+=====================================================
+
+The floorplan of run r10 (3,190 by 3,077 um, every macro at an outer edge of
+the L) and the clk_core trunk and trees built on it were reviewed in the same
+way before routing. The cases were worked from the macro positions of that
+floorplan, the sinks as placed by the global placement of run r10, and the ss,
+tt and ff Liberty tables with the wire load of the flow settings. Estimated
+times are at ss without derate, and the clock check adds the 5% late derate.
+
+Run r10 has its tree and is in global routing. Run r10b (gates at the box
+corner) was taken to the tree, and run r10c (inward IR plan) was placed and
+given its tree but not routed. No row below has a routed figure yet. The
+cases are listed below with the fix as built on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The flow's own repair after global routing legalizes its buffers with
+       the default reach of 500 sites by 100 rows, about 220 um on the
+       floorplan of run r10. A buffer that the resizer drops into the notch
+       beyond x 2,125 um and y 1,900 um, or across the middle of a macro,
+       finds no row, and detailed placement stops the stage with DPL-0036
+       (18 such buffers in the tree stage of run r09).
+     - Serious
+     - The flow's incremental repair is off, and the hook after global
+       routing runs the same repair and legalizes with
+       ``detailed_placement -max_displacement {1000 1000}`` (commit 4810a5d).
+       The notch corner beyond x 2,895 um and y 2,628 um stays out of reach,
+       and a buffer dropped there would still stop the stage.
+       Note that the hook runs after the flow writes its route guides and
+       stage metrics, so these describe the design before repair.
+     - run r10, global route
+   * - DR-19
+     - With IR banks at the far ends of both arms, the farthest IR clock pins
+       of run r10 lie 3.70 mm (IR bank 6 clk1) and 3.62 mm (IR bank 1 clk0)
+       from the clk_core pin. A ``clkbuf_16`` stage costs 0.53 to 0.59 ns per
+       mm at ss, and mux, gate, wire, local level and leaf come to about
+       3.6 ns even on an ideal tree (3.8 ns with the derate of the clock
+       check), against 3.5 ns. The limit needs every clk_core sink within
+       about 3.0 mm of the pin.
+     - Serious
+     - Run r10 keeps this plan (``HARQ_IR_PLAN = edges``), on which the limit
+       cannot be met. The inward plan (``HARQ_IR_PLAN = inward``, commit
+       8761874) puts five IR banks in two columns in the south-east of the
+       band and two in a row across the south half of the arm, which keeps
+       every IR clock pin within about 3 mm of the clk_core pin. It is built
+       as run r10c, placed and with its tree, not routed.
+     - clock check on run r10c against that on run r10
+   * - DR-20
+     - With each gate at its sinks' centroid, the combine branch of run r10
+       has 2.32 mm of trunk and a root net of about 4 mm (0.94 pF), which
+       takes 1.2 ns with a 1.4 ns edge that slows the level below it. The
+       stages come to about 4.6 ns for the combine flops and 3.9 ns for the
+       readout. A gate at the corner of its sinks' box nearest the clock pin
+       cuts the trunk to 0.09 mm but stretches the root net to 5.4 mm
+       (1.25 pF).
+     - Serious
+     - Gates at the box corner (``HARQ_GATE_PLACE = box``, commit 4810a5d)
+       were built as run r10b and gave 6.43 ns of insertion at ss after the
+       tree, with placement parasitics, against 5.95 ns for centroid gates in
+       the first tree of run r10. The centroid stays, and every level and the
+       root net are cut at 0.45 pF (commit 5200109). With the trunk hook's
+       early pads removed (commit 8761874), the tree of run r10 gives
+       5.381 ns of insertion and 0.478 ns of skew at ss. The 3.5 ns limit is
+       missed by about 1.9 ns.
+     - clock check on run r10, 4_cts.odb with placement parasitics
+       (insertion by region and stage)
+   * - DR-21
+     - An SRAM clock pin with no level buffer within 300 um is fed by a spine
+       of ``clkbuf_16`` repeaters from its region root, one per 800 um. With
+       the first repeater a full segment away, each spine adds up to 800 um
+       to the root net. On the placement of run r10, 11 combine pins and the
+       three TTI clk1 pins take spines. The combine root load rises from 0.94
+       to 1.24 pF and the readout root load from 0.22 to 0.47 pF, which
+       delays every flop of both regions by about 0.4 ns.
+     - Serious
+     - The first repeater of each spine stands beside the root (commit
+       5200109), and the root net keeps its own length.
+     - clock check on run r10, stages of the combine path through a spine
+       (root 0.640 ns, repeaters 0.622 and 0.492 ns at ss)
+   * - DR-22
+     - Leaves cut by count alone (20 sinks) exceed the 0.13 pF at which a
+       ``clkbuf_16`` leaf reaches the 150 ps clock-pin slew at tt wherever
+       the flops are sparse. The 48 free-branch flops of run r10, spread over
+       0.71 by 1.32 mm, made three leaves of 16 with 0.20 to 0.27 pF.
+     - Serious
+     - Leaves are also cut at an estimated load of 0.11 pF
+       (``HARQ_LEAF_LOAD``, commit 4810a5d).
+     - clock check on run r10, 4_cts.odb (worst clock-pin slew at tt 122 ps
+       over 7,682 sinks)
+   * - DR-23
+     - No flow step repairs shift-mode hold between the clock domains. The
+       func constraints cut hold across domains and no stage reads the shift
+       constraints. Run r09 ended with 544 failing endpoints, worst
+       -4.05 ns. Matched mean arrivals do not clear it, because OCV on two
+       unshared paths leaves a first synchronizer stage at about -0.05 ns at
+       ff, and with Gray pointers crossing both ways any skew between the
+       legs fails one direction.
+     - Serious
+     - Left to the routed-database ECO stage (scripts/eco_route.tcl,
+       ``make eco-route``), which repairs hold in a second pass with the
+       shift constraints.
+     - signoff slack check on the routed database (hold, shift mode)
+   * - DR-24
+     - The scan legs of u_mux_dmd and u_mux_hclk are padded once, at ss, to
+       bring the mean arrival of each tree to the clk_core mean, while shift
+       hold depends on the synchronizer pairs. The delay cells and the
+       clk_core buffers scale differently to ff, by about 0.07 to 0.1 ns over
+       3.5 ns of pads. With the first pad kept from repair, repair_design
+       stopped with RSZ-3006 on scan_clk.
+     - Serious
+     - The pads are left free of dont_touch (commit 8761874), and repair can
+       buffer scan_clk ahead of them. On the tree of run r10 the clk_dmd leg
+       arrives 0.071 ns and the hclk leg 0.058 ns before the clk_core mean at
+       ss. The legs are not measured at ff or per synchronizer pair.
+     - signoff clocks check on the routed database (port skew, shift mode)
+   * - DR-25
+     - The trunk trim of the balance hook pads every gate more than 0.08 ns
+       early, judged with placement parasitics at ss. That window is not the
+       one signed off (0.40 ns in the hook, 0.51 ns in the ss clock check and
+       0.36 ns routed in run r09), and detours and the wide-wire rule change
+       the long branches of run r10 (up to 2.8 mm) most.
+     - Minor
+     - The trim is kept. Its window is judged by the clock check on
+       4_cts.odb and on the routed database, not in the hook.
+     - clock check on run r10 (trunk spread 0.159 ns at ss on 4_cts.odb),
+       clock check on the routed database of run r10
+   * - DR-26
+     - The 20 um halo leaves rows in every channel (nine) and edge strip
+       (five to eight), and the soft blockages over them bind only global
+       placement. Legalization and the resizer ignore them, and cells pushed
+       out of the channel mouths and repair buffers on nets to strip-facing
+       pins can fill those rows and send nets across the SRAMs. Run r07 had
+       this layout, with 1,119 cells in channel rows and 1,174 overflowing
+       gcells over the SRAMs.
+     - Serious
+     - Not changed in run r10, whose first global route converged with no
+       overflow. That attempt then stopped in repair with RSZ-3006 on the
+       inputs of the SRAM read-data buffers, which the hook after global
+       routing now frees for repair_design and keeps from timing repair.
+     - run r10, global route (overflow over the SRAMs)
+   * - DR-27
+     - Two channel mouths of run r10 carry the most nets. Each TTI channel
+       takes 107 nets out of one 66.5 um mouth at x 733 um, 110 um from the
+       clk_core mux and its trunk wires. Where the channels between IR banks
+       3 and 4 and between IR banks 4 and 5 meet, about 171 nets turn in a
+       67 by 67 um mouth and use 70 to 75% of its tracks before any local
+       logic.
+     - Minor
+     - Not changed, because the first global route of run r10 had no
+       overflow.
+     - run r10, global route (no overflow)
+   * - DR-28
+     - In the edges plan each IR bank takes the orientation that brings its
+       two clock pins nearest the mean centre of the seven slots. Because
+       the pins stand at opposite corners, the four orientations differ only
+       by the pins' offsets of 29 to 42 um. IR bank 1 of run r10 took R180,
+       with clk0 3.62 mm from the clk_core pin where MX gives 3.22 mm.
+     - Minor
+     - The inward plan turns each bank so that its farther clock pin lies
+       nearest the clk_core pin (commit 8761874). Run r10 keeps the edges
+       plan and its orientations.
+     - run r10c, floorplan and clock check
+   * - DR-29
+     - Every one of the 640 SRAM read-data pins got a ``buf_4`` at the pin,
+       238 of them on pins with no load, where the buffer serves no function.
+       The loaded ones drive capture registers that the global placement of
+       run r10 puts 0.4 to 1.1 mm away (median per bank).
+     - Minor
+     - Only pins with a load are buffered, 402 of 640 (commit 4810a5d). The
+       capture registers stay where placement puts them, and their nets are
+       left to repair and the electrical check.
+     - placement log of run r10 ("buffered 402 SRAM read data pins, 238
+       without a load"), signoff electrical check on run r10 (slew)
+   * - DR-30
+     - If antenna repair after global routing stops on DPL-0036 beside an
+       SRAM pin edge, its later iterations never run, and the fallback
+       legalizes the diodes already placed with a reach of up to 1,000 um,
+       where they may no longer protect their pins.
+     - Minor
+     - The fallback is unchanged. The routed-database ECO stage checks the
+       antennas after its detailed route and repairs them in up to three
+       rounds, and a round whose diodes cannot be legalized is taken back.
+     - antenna reports of run r10 after global routing and after the ECO
+       stage, signoff antenna check
