@@ -13,11 +13,18 @@ proc legalize_incremental {} {
   global_route -end_incremental
 }
 
+# The SRAM read-data buffers are dont_touch so that timing repair cannot
+# take them out, but repair_design must be free to buffer ahead of them
+# (RSZ-3006 on their input nets)
+set read_buffers [get_cells -quiet *_macro_dout*_buf]
+unset_dont_touch $read_buffers
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design_helper
 legalize_incremental
+set_dont_touch $read_buffers
 
 estimate_parasitics -global_routing
 repair_timing_helper

@@ -53,7 +53,7 @@ Tree                   Insertion   Skew      Trunk        Structure
 r10, first attempt     5.954       0.424     2.13-2.22    gates at the centroids, trunk pads in the trunk hook
 r10b                   6.430       0.315     1.29-1.38    gates at the sink box corner nearest the pin
 r10, final             5.381       0.478     1.40-1.56    gates at the centroids, trunk trimmed after the trees
-r10c                   see below                          IR banks inward, final r10 hooks
+r10c                   5.639       0.346     1.45-1.60    IR banks inward, final r10 hooks
 =====================  ==========  ========  ===========  ============================================
 
 In the first attempt the gates' trunk arrivals rose from 1.28-1.54 ns to
@@ -62,7 +62,13 @@ hook had padded moved, so the pads were taken out and the trim in the
 balance hook alone balances the gates after the trees. That lowered every
 gate to 1.40-1.56 ns and the insertion by 0.57 ns. Moving the gates to the
 point of each region's box nearest the clock pin (r10b) shortened the trunk
-to 1.3 ns but lengthened every tree below it, for 0.48 ns more.
+to 1.3 ns but lengthened every tree below it, for 0.48 ns more. The inward
+bank plan (r10c: five IR banks in two columns in the band's south-east, two
+across the arm's south half, every IR clock pin within about 3 mm of the
+clk_core pin) was placed again and given the final hooks. Its latest sink
+before the regional balance came at 5.474 ns against 5.144 ns on r10, so it
+was not routed. Its placement and tree were stopped after the tree's balance
+report; neither was checked further.
 
 The final tree, stage by stage for the combine region's latest sink
 (``make clock-check`` on ``4_cts.odb``):

@@ -55,8 +55,9 @@ fi
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Only SIGNOFF PASS counts, so an open item fails the step
-step signoff bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$variant --out $out -j 4 \
+# Only SIGNOFF PASS counts, so an open item fails the step. SIGNOFF_ARGS
+# can give more jobs or --record.
+step signoff bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$variant --out $out ${SIGNOFF_ARGS:--j 4} \
   | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 
 # ----------------------------------------------------------------------------
