@@ -240,10 +240,11 @@ floorplan, the sinks as placed by the global placement of run r10, and the ss,
 tt and ff Liberty tables with the wire load of the flow settings. Estimated
 times are at ss without derate, and the clock check adds the 5% late derate.
 
-Run r10 has its tree and is in global routing. Run r10b (gates at the box
-corner) was taken to the tree, and run r10c (inward IR plan) was placed and
-given its tree but not routed. No row below has a routed figure yet. The
-cases are listed below with the fix as built on main.
+Run r10 was routed with no detailed-routing violation. Run r10b (gates at
+the box corner) was taken to the tree, and run r10c (inward IR plan) was
+placed and given its tree but not routed. The figures in the rows are from
+before detailed routing unless a row says otherwise. The cases are listed
+below with the fix as built on main.
 
 .. list-table::
    :header-rows: 1

@@ -128,3 +128,17 @@ hresetn port with 11 ns of input delay against a one-period bound. About
 channel, still load 0.10 to 0.14 pF against 0.0276 pF: their buffers did
 not survive to this stage, and repair placed its own 80 um away. Antenna
 repair inserted 145 diodes and 969 jumpers, and left 2 nets (4 pins).
+
+Detailed route
+--------------
+
+Detailed routing ended with no violation after 101 minutes at eight threads
+(5.2 GB), while other runs shared the machine:
+
+::
+
+   iteration   0       1       2       3      4     5     6    7    8    9
+   violations  63,342  42,298  40,757  7,721  894   109   12   10   10   0
+
+The antenna check after routing found 164 nets (170 pins), against 1,261
+nets on run r09, where diodes were not placed at all.
