@@ -182,12 +182,15 @@ signoff:
 
 # Views of the final database for chip integration, in build/handoff.
 # HANDOFF_ESTIMATE=1 accepts a placed 6_final.odb for trials, with estimated
-# parasitics and no GDS.
+# parasitics and no GDS. Trials name a scratch copy of the results in
+# HANDOFF_RESULTS and write their views to HANDOFF_DIR outside the checkout.
 HANDOFF_ESTIMATE ?= 0
+HANDOFF_RESULTS  ?= $(RESULTS)
+HANDOFF_DIR      ?= $(BUILD)/handoff/$(FLOW_VARIANT)
 
 .PHONY: handoff
 handoff:
-	HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(BUILD)/handoff/$(FLOW_VARIANT) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) \
+	HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) \
 	  ORFS_COMMAND="$(ORFS)" bash scripts/handoff.sh
 
 # ----------------------------------------------------------------------------
@@ -256,3 +259,30 @@ eco-route:
 	cp $(ECO_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_ROUTE_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_ROUTE_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+
+# Port timing of each corner's model against the flat block of the same
+# hand-off views (netlist and SPEF), both in sign-off's port environment. A
+# model may differ from the flat block by at most the hold uncertainty of
+# the constraints (50 ps), the smallest margin that the top level keeps at
+# the block's ports. COMPARE_MODELS can name another folder of models, such
+# as liberty/.
+COMPARE_MODELS       ?= $(HANDOFF_DIR)
+COMPARE_CORNERS      ?= slow fast typ
+COMPARE_THRESHOLD_NS ?= 0.050
+
+.PHONY: handoff-compare handoff-liberty
+handoff-compare:
+	COMPARE_VIEWS=$(HANDOFF_DIR) COMPARE_MODELS=$(COMPARE_MODELS) COMPARE_WORK=$(HANDOFF_DIR)/work/compare \
+	  COMPARE_CORNERS="$(COMPARE_CORNERS)" COMPARE_THRESHOLD_NS=$(COMPARE_THRESHOLD_NS) \
+	  COMPARE_SRAM_LIB=$(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  sta -no_init -no_splash -exit scripts/handoff_compare.tcl
+
+# Committed copies of the models, taken only from extracted views
+handoff-liberty:
+	! grep -l 'parasitics from placement' $(HANDOFF_DIR)/hsdsch_harq_*.lib
+	mkdir -p liberty
+	cp $(HANDOFF_DIR)/hsdsch_harq_slow.lib $(HANDOFF_DIR)/hsdsch_harq_fast.lib $(HANDOFF_DIR)/hsdsch_harq_typ.lib liberty/

@@ -142,3 +142,50 @@ Detailed routing ended with no violation after 101 minutes at eight threads
 
 The antenna check after routing found 164 nets (170 pins), against 1,261
 nets on run r09, where diodes were not placed at all.
+
+Sign-off
+--------
+
+``SIGNOFF_ARGS="-j 12 --record" bash scripts/signoff_all.sh`` (the script
+behind ``make signoff``) ran on this build: ``make final`` found every
+stage current, the supply feed points regenerated from ``6_final.odb`` equal
+the committed ones (only the generator line changed), and the whole
+``signoff run`` followed in func and shift at ss, tt and ff. Its items
+against run r09:
+
+==========================================  ==============================  ==============================
+Item                                        r09                             r10
+==========================================  ==============================  ==============================
+Setup, func, ss                             -2.79 ns, 148 endpoints         -0.481 ns, 1 endpoint
+Hold, func, ss / tt / ff                    -0.12 ns, 87 endpoints (ff)     -0.059 / -0.048 / -0.042 ns (1 / 6 / 17)
+Hold, shift, ss / tt / ff                   -4.05 ns, 544 endpoints         -0.303 / -0.176 / -0.140 ns (9 / 13 / 28)
+Slew over 1 ns at ss                        1,018 pins                      587 pins
+SRAM dout over 27.56 fF                     252 pins                        43 pins
+Antenna nets                                1,261                           164
+Clock-pin slew at tt over 150 ps            3,530 of 8,237 pins             1 of 8,232 (234 ps, clk_dmd tree)
+Port skew, shift                            4.21 ns                         passes
+Supply pins on no net, IR drop              1,556 pins; not computed        pass; pass
+RTL against the final netlist               19 registers differ             pass
+==========================================  ==============================  ==============================
+
+The one setup endpoint is the hresetn path named above. The shift-mode hold
+misses are into the first stages of the descriptor and intake FIFO pointer
+synchronizers, which the scan-leg balance brought from -4.05 ns to -0.30 ns.
+The new electrical item is port_buffers: scan_in[1] and scan_out[1] reach
+logic with no buffer between.
+
+Repair on the routed database
+-----------------------------
+
+``make eco-route`` with sign-off's ss and ff parasitics read the figures
+above exactly (setup -0.480 ns at ss, hold -0.059 and -0.042 ns, 587 slew
+and 43 capacitance violations), then resized 107 cells, inserted 89 buffers
+in 201 nets and 6 hold buffers. Its detailed route stopped at once:
+
+::
+
+   [ERROR DRT-1231] Pin u_readout.g_stream\[0\].head_hot\[22\]$_DFF_PN0_/RESET_B does not have access point
+
+That pin's net was not touched by the repair. The known cure is to destroy
+the wires of such nets as well and route again; it has not been run, so no
+repaired figure exists for r10.

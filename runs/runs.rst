@@ -8,7 +8,8 @@ the tree; hold (at ff) and overflow (overflowing global-route cells) are given
 once the stage produces them. Run r06 gives clk_core's slack after the tree.
 Run r09 gives the sign-off figures on the routed database (setup at ss,
 hold in func at ff, DRC as the detailed router's violation count); its area
-is cells, taps and macros.
+is cells, taps and macros. Run r10 gives the figures of the flow's own
+report after the repair at global routing, and the router's count.
 
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 Run    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area            Decided
@@ -23,10 +24,14 @@ r06    global route (r03)  -0.002    n/a       0.051   12,925     n/a    n/a    
 r07    global route (GP)   n/a       n/a       n/a     10         n/a    n/a             spread logic, clear channels
 r08    tree trials (ck)    n/a       n/a       n/a     n/a        n/a    n/a             own shallow trees, mux at pin
 r09    routed, signoff     -2.79     -91.95    -0.119  0          0      3.576 mm2       repair after routing needed
+r10    routed (GRT fig.)   -0.68     n/a       0.05    0          0      3.578 mm2       compact logic; insertion 5.38 ns
+r10b   tree (r10 place)    n/a       n/a       n/a     n/a        n/a    n/a             gates at box corner: 6.43 ns
+r10c   tree (inward IR)    n/a       n/a       n/a     n/a        n/a    n/a             inward banks: 5.64 ns, not routed
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r02_drain_hiccups.rst``, ``r03_placement_three_lanes.rst``,
 ``r04_placement_window.rst``, ``r05_placement_current_rtl.rst``,
 ``r06_clock_tree_and_global_route.rst``, ``r05_logic_checks.rst``,
-``r07_routability.rst``, ``r08_clock_trials.rst``, ``r09_base_flow.rst``.
+``r07_routability.rst``, ``r08_clock_trials.rst``, ``r09_base_flow.rst``,
+``r10_compact_floorplan.rst`` (r10, r10b and r10c).

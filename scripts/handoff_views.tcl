@@ -70,9 +70,17 @@ set_propagated_clock [all_clocks]
 
 # The first corner's session writes both. The floorplan obstructs every
 # routing layer over the notch, from its inner corner to the die corner.
+# Antenna diodes stay in the netlist, because their pins load the nets of
+# the SPEF.
 set notch_file $out/work/notch
 if {![file exists $notch_file]} {
-  write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
+  set removed {}
+  foreach name [find_physical_only_masters] {
+    if {[[[ord::get_db] findMaster $name] getType] ne "CORE_ANTENNACELL"} {
+      lappend removed $name
+    }
+  }
+  write_verilog -remove_cells $removed $out/$design.v
 
   set die     [$block getDieArea]
   set notch_x ""
@@ -134,4 +142,23 @@ lappend rows [format "Gate arrivals spread %.3f ns" \
 
 set file [open $::env(RESULTS_DIR)/trunk.rpt w]
 puts $file [join $rows "\n"]
+close $file
+
+# ----------------------------------------------------------------------------
+# Port slews for the timing model
+# ----------------------------------------------------------------------------
+
+# write_timing_model would add the drivers' delay to every arc, so the model
+# session gets only the slew that each driver of the constraints gives at
+# its port. The model's scalar checks and the insertion of its clock pins
+# then hold for that driver, not for an ideal edge.
+read_sdc $::env(RESULTS_DIR)/drivers.sdc
+set file [open $::env(RESULTS_DIR)/slews.sdc w]
+foreach port [get_ports * -filter "direction == input"] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set slew [get_property $port slew_max_$edge]
+    puts $file [format "set_input_transition -%s %.4f \[get_ports {%s}\]" $edge $slew $name]
+  }
+}
 close $file

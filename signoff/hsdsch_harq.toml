@@ -179,3 +179,21 @@ reason = "held by the AHB side from the request until the synchronised acknowled
 scheme = "qualified"
 from   = ["u_ctrl.creg_rdata", "u_ctrl.creg_error"]
 reason = "held by the core while its acknowledge is up; the AHB side takes them on the synchronised acknowledge"
+
+# ----------------------------------------------------------------------------
+# Hand-off timing models
+# ----------------------------------------------------------------------------
+
+# make handoff writes the models of the final database, and make
+# handoff-liberty copies them to liberty/ for release
+[[rebuilt]]
+committed = "liberty/hsdsch_harq_slow.lib"
+built     = "build/handoff/$variant/hsdsch_harq_slow.lib"
+
+[[rebuilt]]
+committed = "liberty/hsdsch_harq_fast.lib"
+built     = "build/handoff/$variant/hsdsch_harq_fast.lib"
+
+[[rebuilt]]
+committed = "liberty/hsdsch_harq_typ.lib"
+built     = "build/handoff/$variant/hsdsch_harq_typ.lib"

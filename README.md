@@ -10,113 +10,94 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-![Routed layout, met1 to met5](runs/layout_final.png)
+![Routed layout of run r10, met1 to met5](runs/layout_final.png)
 
-The picture shows the routed block of run r09 (`6_final.gds`, drawn by
-`scripts/gds_picture.py`): the notch at the north east, left empty, the three
-TTI-buffer macros in the west column, the seven IR banks bent around the
-inner corner, the met4 and met5 grid over the north-west arm, and the logic
-in the south band and the channels. `runs/layout_cts.png` shows the cells of
-the same run coloured by unit after the clock tree.
+The picture shows the routed block of run r10 (`6_final.gds`, drawn by
+`scripts/gds_picture.py`): the notch at the north east, left empty, the
+three TTI-buffer macros on the south half of the west edge, three IR banks
+on the arm's north edge and below it, four IR banks on the band's south and
+east edges, and the logic in one area between them. `runs/layout_cts.png`
+shows the cells of the same run coloured by unit after the clock tree.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (specification,
-section 14). Figures below name the run and the commit they come from;
-run records are in `runs/`. The layout figures come from run r09, which was
-built by `make` from the RTL as it stood before the freeze commit `0a8edd7`
-(flow hooks of `3b98cdc` and `658d3b2`). The freeze changed only register
-declarations, proved equal module by module, so the next `make` rebuilds the
-layout from the frozen RTL.
-
-Run r09 reached a routed GDS from `make` (detailed routing ended with no
-violation after 74 minutes at eight threads). Antenna repair placed jumpers
-only, so antenna violations remain. The whole `signoff run` in both modes
-was made on this GDS (verdict SIGNOFF FAIL, 22 checks passed); its failing
-items are in the rows below, in `signoff/pending` and in
-`runs/r09_base_flow.rst`, and its figures in `runs/signoff.csv` (written by
-`signoff run --record`). CI (`bash .ci/run`) passed in a fresh clone with an
-empty HOME at `16c0cbd`: "ci: 6 passed, 0 failed".
+section 14). Figures below name the run and the commit they come from; run
+records are in `runs/`. Run r10 is the first layout of the frozen RTL, built
+by `make` on the outline of specification section 10.1 (3,190 x 3,077 um box,
+1,276 x 1,384 um notch) with the flow of commit `10660ae`. It was routed with
+no detailed-routing violation, and the whole `signoff run` in func and shift
+at every corner ran on it through `scripts/signoff_all.sh`, the script
+behind `make signoff`, on this build (not from a clean checkout). Its items
+are in the rows below, in `signoff/pending` and in
+`runs/r10_compact_floorplan.rst`; DRC and LVS had not finished when these
+figures were written. The repair on the routed database (`make eco-route`)
+stopped in its detailed route on r10 (DRT-1231), so no repaired figure
+exists. CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
+`f42ea7b`: "ci: 6 passed, 0 failed".
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Lanes | 3 to 6 | 3 | bench, `0a8edd7` | met |
 | Drain of a 7,298-bit block | 7,400/3 + 100 = 2,566 cycles | 2,477 | bench workload, `0a8edd7` | met on RTL |
 | First triple after the first TTI-buffer read | 12 cycles | 10 (largest of the runs) | bench, `0a8edd7` | met on RTL |
-| Bench runs on RTL | 12 of 12 pass | 12 of 12 | signoff function checks, `0a8edd7` | met |
-| Line and branch coverage | 90% each | 97.95% lines, 97.29% branches | signoff function checks, `0a8edd7` | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 (5 survivors listed below) | signoff function checks, `0a8edd7` | met |
-| Equivalence, structure, crossings | pass | 6/6, 7/7, 9/9 on the tree database | r09 (`4_cts`, first attempt), `3b98cdc` | met before routing |
-| Cells after synthesis | planned 35,000, ceiling 70,000 | 66,645 | r09 | within ceiling |
-| Utilization over the L | 45% | 47.4% (cells and taps 0.730 mm2, macros 2.845 mm2, L core 7.552 mm2) | r09 global route | missed; 45% needs a 3,190 x 3,077 um box (spec section 10.1) |
-| Setup at ss / hold at ff after the tree, clk_core | no violation | +0.579 / +0.043 ns (placement parasitics) | r09 | met before routing |
-| clk_core insertion at ss / ff | 3.5 ns | 6.345 / 2.450 ns | `make clock-check` on r09 `4_cts` | missed at ss |
-| clk_core skew at ss / ff | 0.6 ns | 0.445 / 0.244 ns | `make clock-check` on r09 `4_cts` | met before routing |
-| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.510 / 0.280 ns | `make clock-check` on r09 `4_cts` | missed at ss |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,667 flops, 20 of 20 pins | `make clock-check` on r09 `4_cts` | met |
-| Gate enables, setup / hold, ss and ff | no violation, no exception | worst +6.138 / +1.884 ns | `make clock-check` on r09 `4_cts` | met |
-| Scan shift, 0011 through every chain | pass | 8 chains, 1,276 to 1,277 flops | `make scan-shift` on r09 `4_cts` | met |
+| Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 26 of 30 / 14 of 20 | 12 of 12; 97.95% lines, 97.29% branches; 27 of 30 / 18 of 20 | signoff function checks in CI, `f42ea7b` | met |
+| Cells after synthesis | planned about 67,000, ceiling 70,000 | 67,054 | r10 | within ceiling |
+| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` on r10 `4_cts` | met |
+| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 45.047% after the tree (cells and taps 0.733 mm2, macros 2.845 mm2, L core 7.944 mm2) | `make check-floorplan` on r10 `4_cts` | missed by 0.0002 points after the tree; held on the routed database |
+| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.29 x 0.82 mm; intake 0.35 x 1.53, readout 1.17 x 1.80, combine 1.72 x 2.17 mm | `make check-floorplan` on r10 `4_cts` | missed for the three regions that own SRAMs |
+| clk_core insertion at ss | 3.5 ns | 5.381 ns (placement parasitics; best of four trees: 5.954, 6.430 and 5.639 ns for the others) | `make clock-check` on r10 `4_cts` | missed |
+| clk_core skew at ss | 0.6 ns | 0.478 ns | `make clock-check` on r10 `4_cts` | met before routing |
+| Trunk arrivals at the four gates, ss | within 0.3 ns | 0.159 ns | `make clock-check` on r10 `4_cts` | met before routing |
+| Clock-pin slew at tt | 150 ps | 122 ps over 7,682 sinks | `make clock-check` on r10 `4_cts` | met before routing |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` on r10 `4_cts` | met |
+| Gate enables, setup / hold at ss | no violation, no exception | worst +7.369 / +4.378 ns | `make clock-check` on r10 `4_cts` | met |
+| Setup, func, ss, extracted | no violation | -0.481 ns on one endpoint (hresetn to u_core_sees_resets.sync_q[0]) | signoff on r10 | open |
+| Hold, func, ss / tt / ff, extracted | no violation | -0.059 / -0.048 / -0.042 ns (1 / 6 / 17 endpoints, scan-data pins) | signoff on r10 | open |
+| Hold, shift, ss / tt / ff, extracted | no violation | -0.303 / -0.176 / -0.140 ns (9 / 13 / 28 endpoints into FIFO pointer synchronizers) | signoff on r10 | open (r09: -4.05 ns) |
+| Slew and capacitance | 1 ns; pin limits | 587 pins over 1 ns at ss; 43 SRAM dout pins up to 147.6 fF against 27.56 fF | signoff on r10 | open |
+| Antennas | none | 164 nets (145 diodes and 969 jumpers placed at global routing) | signoff on r10 | open (r09: 1,261) |
+| Clock-pin slew at tt, port skew in shift | 150 ps; 1.5 ns | 234 ps on one clk_dmd pin (1 of 8,232); port skew passes | signoff on r10 | open |
+| Grid, IR drop, RTL against the netlist, routing, placement, macros, crossings, equivalence, structure, gate-level bench, power, timing constraints | pass | pass | signoff on r10 | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | not signed off: antenna, electrical, slack and clocks fail (all in `signoff/pending`); DRC and LVS not finished when written | signoff on r10, flow of `10660ae` | open |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
-| Static IR drop, per rail | 3% (54 mV) | VDD 3.54 mV (0.20%), VSS 3.49 mV (0.19%) on r09 with the supply ECO | signoff ir on r09 `base_eco` | met on the ECO database (estimate: SRAM power from its Liberty) |
-| Whole `signoff run`, func and shift, every corner (run r09, routed) | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, drc (3/3) and lvs (10/10) among them; antenna, grid, ir, electrical, slack, clocks and rtl fail; power 81.96 mW on the workload | r09, `658d3b2` layout | open |
-| Setup at ss, func, extracted | no violation | -2.79 ns, 148 endpoints (no repair after routing) | signoff on r09 | open |
-| Hold, func / shift, extracted | no violation | -0.12 ns (scan-data pins) / -4.05 ns (into synchronizer first stages across trees) | signoff on r09 | open |
-| Antennas | none | 1,261 nets (jumpers only) | signoff on r09 | open |
-| RTL against the final netlist | pass | 19 of 8,706 registers differ, all in the intake, because the layout is older than the frozen RTL | signoff rtl on r09 | open until rebuilt |
-| Routing, placement, macros, parasitics, corners, DRC, LVS | pass | pass (detailed routing 0 violations; SRAMs as the kit's black boxes; density not checked) | signoff on r09 | met |
-| Equivalence, structure, crossings, gate-level bench (24 runs), power | pass | pass | signoff on r09 | met |
-| clk_core insertion / skew / trunk window at ss, routed | 3.5 / 0.6 / 0.3 ns | 6.119 / 0.649 / 0.363 ns (ff: 2.238 / 0.321 / 0.187) | `make clock-check` on r09 `6_final` with extracted parasitics | missed |
-| Scan shift on the routed netlist | pass | 8 chains, 8,224 scan flops | `make scan-shift` on r09 `6_final` | met |
-| Hand-off views | LEF, Liberty per corner, SPEF, constraints, trunk | written | `make handoff` on r09 | met |
 
 Known weaknesses:
 
-* The clk_core insertion delay misses 3.5 ns at ss by about 2.8 ns. Every
-  clkbuf_16 level costs 0.45 ns at ss unloaded and up to 1 ns where it
-  drives a millimetre of wire, and the readout and combine regions span most
-  of the die (run r08). Three attempts stand: the tree builder's trees
-  (r06), the own shallow trees (r08) and the leaf balance (r09).
-* The trunk balance can only speed up the late branch's delay cells, so the
-  branches that arrive early stay early (0.51 ns window at ss).
-* Antenna repair inserts jumpers only; its diodes could not be legalized
-  beside the SRAM pin edges, and 1,467 antenna violations remain after
-  global routing (run r09).
-* Some SRAM pins sit in global-route cells of zero capacity at the macros'
-  top edges, which are not aligned to the 6.9 um routing grid.
+* The clk_core insertion misses 3.5 ns at ss by about 1.9 ns on the best of
+  four trees measured on this outline (run r10). Balance cells make up much
+  of each latest path (eight clkbuf_4 stages, 1.89 ns, after the output
+  gate), and the combine region's spines to IR clock pins 1.4 to 3.0 mm from
+  its root set the target that the rest are padded to. The regional balance
+  sizes its clkbuf_4 stages at 0.2 ns against 0.23 to 0.25 ns measured, so
+  two regions overshoot by about 0.3 ns.
+* The read-data and write-side registers beside each SRAM belong to the
+  region that owns it, so the intake, readout and combine flops span 1.5 to
+  2.2 mm and miss the 1.1 mm box.
+* The one setup miss after global routing is an hresetn path into the
+  clk_core view of that reset, which the constraints bound to one clk_core
+  period after 11 ns of input delay.
+* Repair after detailed routing is scripted (`make eco-route`); on run r09
+  it took setup at ss from -2.79 to -1.51 ns, and on r10 its detailed route
+  stopped on a pin without an access point (DRT-1231) that the repair had
+  not touched.
 * Icarus Verilog 13 cannot compile several units as written, so the
   four-state simulation runs the RTL as Yosys elaborates it.
-* Mutant survivors: `signoff run --only lock,design,bench,mutants` with the
-  default draw catches 27 of 30 mutants over all modules and 18 of 20 in
-  control logic, up from 26 and 17. Two former survivors now fail the bench.
-  The dmd reset synchronizer passing its raw pin in functional mode (15)
-  takes a `dmd_tti_start` on the third clk_dmd edge after rst_dmd_n rises,
-  which run reset_dmd sends and expects dropped. The intake ending reception
-  before its last write (102) lets the first TTI-buffer read come sooner than
-  the 19 cycles after the last beat that the bench now requires. Five
-  survivors remain, each shown from the RTL to change no output, by
+* Mutant survivors: 27 of 30 mutants over all modules and 18 of 20 in
+  control logic are caught. Five survivors remain (24, 26, 28, 96 and 101
+  on the frozen RTL), each shown from the RTL to change no output, by
   reasoning and not by the tool's proof. The combiner's last-word fill
-  compare (25) is gated by an assembly fill of 6, and the fill never exceeds
-  5. The read-out's first-read flag (27) matters only at the first read of a
-  drain, because the first-triple count ignores every later one. The
-  readiness cap (29) becomes 7, still above the largest take at up to six
-  lanes. A stale issuer setup flag after a core reset (96) starts the issuer
-  with no positions left, so nothing issues before the next drain_start
-  reloads it. The parameter unit's extra gap_p1 write (101) comes only from
-  a division that a new start abandoned, and gap_p1 is rewritten before its
-  one use.
+  compare is gated by an assembly fill of 6, and the fill never exceeds 5.
+  The read-out's first-read flag matters only at the first read of a drain.
+  The readiness cap becomes 7, still above the largest take at up to six
+  lanes. A stale issuer setup flag after a core reset starts the issuer with
+  no positions left. The parameter unit's extra gap_p1 write comes only from
+  a division that a new start abandoned.
 * The first-triple figure is the block's own count read from the completion
   report; the bench bounds it by the port timing but cannot see the first
   TTI-buffer read.
-* The cell count is about 1.8 times the planned 35,000 at three lanes.
-* signoff's rtl check on placed netlists of the RTL before the freeze paired
-  341 of 8,688 registers wrongly: Yosys narrows partly written unpacked
-  arrays and renumbers their bits, and merged the intake's column register
-  into a ROM. The freeze commit declares those registers as packed arrays and
-  registers the column, which keeps every flop's RTL name in a scratch
-  synthesis of the edited modules; the rtl check has not yet run on a layout
-  of the frozen RTL.
-* The mutant numbers above are those of the draw on the RTL before the
-  freeze; on the frozen RTL the same five survive as 24, 26, 28, 96 and 101.
+* The notch pins have not been accepted by the turbo decoder's owner
+  (integration notes, pin list).
 
 ## Build
 
@@ -140,6 +121,9 @@ macros in `$PDK_ROOT`.
 | `make scan-shift` | 0011 shifted through every scan chain of a placed netlist |
 | `make clock-check` | insertion, skew, trunk balance, gating coverage and gate-enable timing on a clock-tree database |
 | `make early` | `signoff run --early` on the placed database |
+| `make eco-route` | repair on the routed database with sign-off's parasitics, rerouted into the variant `<variant>_eco` (`ECO_MODE=shift` for a shift hold pass) |
+| `make pin-list` | the signal pins per edge, notch edges first, written to `doc/integration_pins.rst` |
+| `make handoff-compare` | the hand-off Liberty models against the flat routed block on 180 port arcs, within 50 ps |
 | `bash .ci/run` | the test command: model, cases, bench, coverage, mutants, global placement and the early checks, as CI runs them |
 
 The flow variant is chosen with `FLOW_VARIANT=name`; the signoff configuration
