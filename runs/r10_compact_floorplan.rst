@@ -171,6 +171,19 @@ Supply pins on no net, IR drop              1,556 pins; not computed        pass
 RTL against the final netlist               19 registers differ             pass
 ==========================================  ==============================  ==============================
 
+DRC passed 3 of 3 (SRAMs as the kit's black boxes, density not checked)
+after 69 minutes, and LVS 10 of 10. Power on the workload is 82.41 mW. The
+verdict line:
+
+::
+
+   SIGNOFF FAIL hsdsch_harq (not signed off): 22 passed; failed: rtl, grid, ir, rebuilt; open: antenna, slack, clocks, electrical
+
+rtl, grid and ir failed only on their pending rows from r09 ("nothing fails
+under the pending row"), which were then removed, and rebuilt because the
+Liberty models were committed after the run started. No run has confirmed
+those four since.
+
 The one setup endpoint is the hresetn path named above. The shift-mode hold
 misses are into the first stages of the descriptor and intake FIFO pointer
 synchronizers, which the scan-leg balance brought from -4.05 ns to -0.30 ns.

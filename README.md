@@ -30,8 +30,13 @@ no detailed-routing violation, and the whole `signoff run` in func and shift
 at every corner ran on it through `scripts/signoff_all.sh`, the script
 behind `make signoff`, on this build (not from a clean checkout). Its items
 are in the rows below, in `signoff/pending` and in
-`runs/r10_compact_floorplan.rst`; LVS passes 10 of 10, and DRC had not
-finished when these figures were written. The repair on the routed database (`make eco-route`)
+`runs/r10_compact_floorplan.rst`, and its figures in `runs/signoff.csv`
+(written by `--record`). Its verdict line: "SIGNOFF FAIL hsdsch_harq (not
+signed off): 22 passed; failed: rtl, grid, ir, rebuilt; open: antenna,
+slack, clocks, electrical". DRC (3 of 3) and LVS (10 of 10) pass. rtl, grid
+and ir failed only on pending rows left from r09, removed since, and
+rebuilt because the run started before the Liberty models in `liberty/`
+were committed; no run has confirmed those four since. The repair on the routed database (`make eco-route`)
 stopped in its detailed route on r10 (DRT-1231), so no repaired figure
 exists. CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
 `f42ea7b`: "ci: 6 passed, 0 failed".
@@ -59,7 +64,7 @@ exists. CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
 | Antennas | none | 164 nets (145 diodes and 969 jumpers placed at global routing) | signoff on r10 | open (r09: 1,261) |
 | Clock-pin slew at tt, port skew in shift | 150 ps; 1.5 ns | 234 ps on one clk_dmd pin (1 of 8,232); port skew passes | signoff on r10 | open |
 | Grid, IR drop, RTL against the netlist, routing, placement, macros, crossings, equivalence, structure, gate-level bench, power, timing constraints | pass | pass | signoff on r10 | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | not signed off: antenna, electrical, slack and clocks fail (all in `signoff/pending`); LVS 10 of 10 passes; DRC not finished when written | signoff on r10, flow of `10660ae` | open |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; open: antenna, electrical, slack, clocks; failed: rtl, grid, ir (stale r09 pending rows, since removed) and rebuilt (models committed after the run started); DRC 3/3, LVS 10/10 pass; power 82.41 mW on the workload | signoff on r10, flow of `10660ae` | open |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
 
 Known weaknesses:
