@@ -7,7 +7,9 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 4
+# Thread count of every flow step. Placement and routing results depend on
+# it, so a build repeats a result only at the same count.
+NUM_CORES    ?= 12
 
 BUILD        := $(CURDIR)/build
 WORK_HOME    := $(BUILD)/flow

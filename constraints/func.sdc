@@ -92,6 +92,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dmd]
 # Descriptor FIFO, register request and hresetn flag (hclk to clk_core),
 # bounded by one clk_core period so the Gray bits stay within one cycle.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+# hresetn also reaches the core's foreign-reset synchronizer as a one-bit
+# level that no other bit has to follow. Its arrival already holds the 11 ns
+# port budget after the hclk edge at the registers, so its bound is that
+# budget plus one clk_core period. Under the bound above alone the port left
+# 0.26 ns for the wire to the synchronizer (run r10: -0.481 ns at ss).
+set_max_delay 24.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 # Crossing into clk_core from hclk has no hold relation
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 

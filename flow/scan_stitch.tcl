@@ -3,6 +3,8 @@
 # Scan chains per clock domain, ordered by location
 # ============================================================================
 
+source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
+
 set block  [ord::get_db_block]
 set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
 
@@ -37,6 +39,19 @@ set domains [dict create \
 
 # Flops of a domain are cut into bands by y and run in a snake within each
 # chain, so chain wiring stays local after global placement.
+#
+# The flow buffers ports before this step, when the scan ports are still
+# unused, so each chain gets a buffer of its own at both of its ports.
+# Without them the first flop hung on scan_in and the last flop's net on
+# scan_out wherever the resizer found no long wire to buffer (scan_in[1]
+# and scan_out[1] in run r10).
+proc port_buffer {bterm name} {
+  set buffer [new_buffer sky130_fd_sc_hd__buf_4 $name]
+  set box    [$bterm getBBox]
+  place_near $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  return $buffer
+}
+
 set chain 0
 dict for {domain insts} $domains {
   set ordered {}
@@ -51,7 +66,14 @@ dict for {domain insts} $domains {
   for {set part 0} {$part < $count} {incr part} {
     set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
     set members [lsort -integer -index 0 $members]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+    set buffer   [port_buffer $scan_in scan_in_${chain}_buf]
+    if {[$scan_in getNet] eq "NULL"} {
+      $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
+    }
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set previous [odb::dbNet_create $block scan_in_${chain}_buf_net]
+    [$buffer findITerm X] connect $previous
     foreach member $members {
       set inst [lindex $member 2]
       set scd  [$inst findITerm SCD]
@@ -62,7 +84,11 @@ dict for {domain insts} $domains {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net  [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set buffer   [port_buffer $scan_out scan_out_${chain}_buf]
+    set port_net [odb::dbNet_create $block scan_out_${chain}_buf_net]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
       foreach iterm [$tie_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
@@ -73,3 +99,4 @@ dict for {domain insts} $domains {
     incr chain
   }
 }
+connect_supplies
