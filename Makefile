@@ -224,45 +224,6 @@ pin-list:
 	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_list.tcl
 
 # ----------------------------------------------------------------------------
-# Routed-database repair
-# ----------------------------------------------------------------------------
-
-# Setup, hold, slew and capacitance repair on the routed database of
-# FLOW_VARIANT in the mode ECO_MODE, routed and filled into the variant
-# ECO_VARIANT, which the flow's own steps then finish and stream. The input
-# is 6_final.odb, and ECO_INPUT can name 5_route.odb instead. SPEF_SLOW and
-# SPEF_FAST name sign-off's parasitics of that database, such as
-# build/signoff/hsdsch_harq/parasitics/ss_100C_1v60.spef and
-# ff_n40C_1v95.spef. Without them the repair works on global-route estimates.
-#
-# OpenROAD cannot hold func and shift in one session, so shift hold is
-# repaired by a second pass on the first one's result, with the parasitics
-# that the first pass extracted:
-#   make eco-route FLOW_VARIANT=base_eco ECO_VARIANT=base_eco_shift ECO_MODE=shift \
-#     SPEF_SLOW=build/flow/results/sky130hd/hsdsch_harq/base_eco/eco_slow.spef \
-#     SPEF_FAST=build/flow/results/sky130hd/hsdsch_harq/base_eco/eco_fast.spef
-ECO_VARIANT       ?= $(FLOW_VARIANT)_eco
-ECO_INPUT         ?= $(RESULTS)/6_final.odb
-ECO_MODE          ?= func
-ECO_SETUP_MARGIN  ?= 0.0
-ECO_HOLD_MARGIN   ?= 0.05
-SPEF_SLOW         ?=
-SPEF_FAST         ?=
-ECO_ROUTE_RESULTS := $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(ECO_VARIANT)
-ECO_ROUTE_LOGS    := $(WORK_HOME)/logs/sky130hd/hsdsch_harq/$(ECO_VARIANT)
-
-.PHONY: eco-route
-eco-route:
-	mkdir -p $(ECO_ROUTE_RESULTS)
-	ECO_INPUT=$(ECO_INPUT) ECO_MODE=$(ECO_MODE) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
-	cp $(ECO_ROUTE_LOGS)/eco_route.log $(ECO_ROUTE_RESULTS)/eco_route.log
-	cp $(ECO_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_ROUTE_RESULTS)/6_final.sdc
-	cp $(RESULTS)/1_2_yosys.v $(ECO_ROUTE_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-
-# ----------------------------------------------------------------------------
 # Timing models
 # ----------------------------------------------------------------------------
 

@@ -424,3 +424,91 @@ below with the fix as built on main.
        rounds, and a round whose diodes cannot be legalized is taken back.
      - antenna reports of run r10 after global routing and after the ECO
        stage, signoff antenna check
+
+=====================================================
+3 Sign-off Findings of Run r10
+=====================================================
+
+The sign-off run on the routed database of run r10 and the attempts of the
+routed-database ECO on it were read path by path. The cases below are the
+causes found there and the fix that run r11 carries. Run r11 is built by
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - hresetn's input delay counts 11 ns from the mean hclk arrival at the
+       registers, and the crossing bound from hclk to clk_core is one
+       clk_core period from the hclk edge. On the path into the core's
+       foreign-reset synchronizer that left 0.26 ns for the port buffer and
+       the wire; run r10 missed it by 0.481 ns at ss, the only setup miss.
+     - Serious
+     - The path gets a bound of its own, the port budget plus one clk_core
+       period (24.333 ns), since the synchronizer takes a one-bit level that
+       no other bit has to follow (commit ffab4db).
+     - run r11, signoff slack (setup func ss)
+   * - DR-32
+     - Scan stitching ran after the flow had buffered the ports, when the
+       scan ports were still unused, and hung the first and last flop of
+       each chain straight on its port. The resizer later buffered the long
+       ones; scan_in[1] and scan_out[1] stayed without a buffer.
+     - Minor
+     - The stitch puts a buf_4 at each scan_in and scan_out port (commit
+       ffab4db).
+     - run r11, signoff electrical check (port buffers)
+   * - DR-33
+     - The regional balance added clkbuf_4 stages counted at 0.2 ns each,
+       against 0.21 to 0.25 ns measured, so the eight stages of the output
+       region overshot the target by about 0.3 ns and set the latest clk_core
+       insertion (5.381 ns at ss).
+     - Minor
+     - Stages are counted at 0.25 ns, and later rounds add what is still
+       short (commit ffab4db).
+     - run r11, clock check (insertion and skew at ss)
+   * - DR-34
+     - The stock tree builder hung one clk_dmd synchronizer flop on an 800 um
+       net between its levels, which also feeds six leaf buffers; its clock
+       pin read 234 ps of slew at tt against 150 ps.
+     - Minor
+     - The repair after detailed routing gives each register on such a net
+       a clkbuf_2 beside it. On run r10 that was this one flop.
+     - run r11, route log (FLW-0986) and signoff clocks check (slew at tt)
+   * - DR-35
+     - The routed-database ECO, a new session on the routed block, cannot
+       route: on run r10 it first stopped with DRT-1231 (a locked cell's pin
+       without access point), and with moved cells padded it stopped with
+       DRT-1010 on 80 untouched nets, whose wires the router reads back as
+       non-orthogonal (a path turning into a point with an extension).
+       Removing the wires of all 1,316 nets with such points before the
+       route gave 879,623 violations after the first iteration, and that
+       attempt was stopped.
+     - Serious
+     - The repair runs in the detailed-routing session instead, after the
+       first route and on extracted parasitics, where the second route
+       works on the router's own copy of the design (commit of this
+       change). The ECO script is removed.
+     - run r11, route log and route_repair.txt
+   * - DR-36
+     - The shift-mode hold misses of run r10 (up to 0.303 ns at ss) lie on
+       crossings into synchronizer first stages, which func mode does not
+       time for hold, and one OpenROAD session holds one mode only.
+     - Serious
+     - Each synchronizer first stage that a logic or register output drives
+       gets a dlygate4sd3_1 on its D input in the routing session. In func
+       mode these inputs are crossings bounded by one clk_core period.
+     - run r11, signoff slack (hold shift at ss, tt, ff)
+   * - DR-37
+     - make signoff signed off the flow's database without the repair after
+       routing, and the thread count defaulted to 4 while run r10 was built
+       at 8, so a rebuild did not repeat it.
+     - Serious
+     - The repair is part of the route stage, and NUM_CORES is 12 by
+       default.
+     - run r11, make signoff

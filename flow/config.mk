@@ -151,13 +151,20 @@ export HARQ_GRT_ADJUSTMENT   ?= 0.20 0.20 0.10 0.10
 # hook below repairs and legalizes with the placement stage's reach
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
-# Antenna repair runs in the hook above, with a margin and diodes. The
-# repair after detailed routing is left to the routed-database ECO stage,
-# which can legalize its diodes with a wider reach
+# Antenna repair runs in the hook above, with a margin and diodes, and
+# after detailed routing in the hook of the next section
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Repair on extracted parasitics, a second route and antenna rounds, in the
+# session that routed the block
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/post_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

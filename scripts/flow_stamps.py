@@ -32,7 +32,7 @@ STAGES = [
         "flow/clock_balance.tcl", "flow/clock_utils.tcl"]),
     ("grt", ["5_1_"], [
         "flow/global_route.tcl", "flow/post_global_route.tcl", "flow/antennas.tcl"]),
-    ("route", ["5_2_", "5_3_", "5_route"], []),
+    ("route", ["5_2_", "5_3_", "5_route"], ["flow/post_detail_route.tcl"]),
     ("finish", ["6_"], []),
 ]
 
@@ -45,6 +45,7 @@ CONFIG_SECTIONS = {
     "Placement": "place",
     "Clock tree": "cts",
     "Routing": "grt",
+    "Detailed routing": "route",
     "Finishing": "finish",
 }
 

@@ -8,7 +8,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 variant=${FLOW_VARIANT:-base}
-results=build/flow/results/sky130hd/hsdsch_harq/$variant
+final_variant=$variant
+results=build/flow/results/sky130hd/hsdsch_harq/$final_variant
 final=$results/6_final.odb
 out=build/signoff/hsdsch_harq
 parasitics=$out/parasitics
@@ -43,13 +44,39 @@ step() {
 
 step flow make final FLOW_VARIANT="$variant"
 
+# Hand-off views of the signed-off database, which the sign-off run
+# compares with the committed timing models ([[rebuilt]]). A content stamp
+# over the flow's last stamp and the hand-off scripts skips an unchanged
+# rebuild.
+handoff_dir=build/handoff/$final_variant
+handoff_stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
+if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$handoff_stamp" ]; then
+  echo "=== handoff: views of $final_variant are current"
+elif step handoff make handoff FLOW_VARIANT="$final_variant"; then
+  echo "$handoff_stamp" > "$handoff_dir/.stamp_handoff"
+fi
+
 # Supply feed points from the database under sign-off. The file is written
 # in place, and the difference from the committed copy is shown for commit.
-if step power-sources make power-sources FLOW_VARIANT="$variant" POWER_ODB="$final"; then
+if step power-sources make power-sources FLOW_VARIANT="$final_variant" POWER_ODB="$final"; then
   echo "power sources regenerated from $final"
   git diff --stat -- signoff/hsdsch_harq.power.toml
   git diff --quiet -- signoff/hsdsch_harq.power.toml && echo "power sources equal the committed copy"
 fi
+
+# ----------------------------------------------------------------------------
+# Own checks that need no sign-off output, beside the sign-off run
+# ----------------------------------------------------------------------------
+
+(
+  passed=0
+  failed=0
+  step xcheck          make xcheck
+  step scan-shift      make scan-shift FLOW_VARIANT="$final_variant" SCAN_ODB="$final"
+  step floorplan-check make check-floorplan FLOW_VARIANT="$final_variant" CHECK_ODB="$final"
+  exit "$failed"
+) > "$log_dir/own-checks.log" 2>&1 &
+own_checks=$!
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -57,20 +84,27 @@ fi
 
 # Only SIGNOFF PASS counts, so an open item fails the step. SIGNOFF_ARGS
 # can give more jobs or --record.
-step signoff bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$variant --out $out ${SIGNOFF_ARGS:--j 4} \
+step signoff bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$final_variant --out $out ${SIGNOFF_ARGS:--j 4} \
   | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 
 # ----------------------------------------------------------------------------
-# Own checks
+# Own checks after sign-off
 # ----------------------------------------------------------------------------
 
 # Clock figures use the parasitics that the sign-off run extracted
-step xcheck          make xcheck
-step scan-shift      make scan-shift FLOW_VARIANT="$variant" SCAN_ODB="$final"
-step clock-check     make clock-check FLOW_VARIANT="$variant" CLOCK_ODB="$final" \
+step clock-check     make clock-check FLOW_VARIANT="$final_variant" CLOCK_ODB="$final" \
   CLOCK_SPEF_SS="$parasitics/ss_100C_1v60.spef" CLOCK_SPEF_FF="$parasitics/ff_n40C_1v95.spef" \
   CLOCK_SPEF_TT="$parasitics/tt_025C_1v80.spef"
-step floorplan-check make check-floorplan FLOW_VARIANT="$variant" CHECK_ODB="$final"
+
+if wait "$own_checks"; then
+  passed=$((passed + 3))
+else
+  own_failed=$?
+  failed=$((failed + own_failed))
+  passed=$((passed + 3 - own_failed))
+  failures+=("own checks beside sign-off ($own_failed, see $log_dir/own-checks.log)")
+fi
+cat "$log_dir/own-checks.log"
 
 # ----------------------------------------------------------------------------
 # Summary
