@@ -191,9 +191,16 @@ HANDOFF_RESULTS  ?= $(RESULTS)
 HANDOFF_DIR      ?= $(BUILD)/handoff/$(FLOW_VARIANT)
 
 .PHONY: handoff
+# Views from an extracted final database carry a content stamp over the
+# flow's last stamp and the hand-off scripts, by which make signoff skips
+# an unchanged rebuild
 handoff:
 	HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) \
 	  ORFS_COMMAND="$(ORFS)" bash scripts/handoff.sh
+	if [ "$(HANDOFF_ESTIMATE)" = 0 ]; then \
+	  cat $(HANDOFF_RESULTS)/.stamp_finish scripts/handoff.sh scripts/handoff_views.tcl | sha256sum | cut -d' ' -f1 \
+	    > $(HANDOFF_DIR)/.stamp_handoff; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Routed-database fixes

@@ -45,15 +45,16 @@ step() {
 step flow make final FLOW_VARIANT="$variant"
 
 # Hand-off views of the signed-off database, which the sign-off run
-# compares with the committed timing models ([[rebuilt]]). A content stamp
-# over the flow's last stamp and the hand-off scripts skips an unchanged
-# rebuild.
+# compares with the committed timing models ([[rebuilt]]). make handoff
+# stamps its views with the flow's last stamp and the hand-off scripts, and
+# an unchanged rebuild is skipped.
 handoff_dir=build/handoff/$final_variant
 handoff_stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
-if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$handoff_stamp" ]; then
-  echo "=== handoff: views of $final_variant are current"
-elif step handoff make handoff FLOW_VARIANT="$final_variant"; then
-  echo "$handoff_stamp" > "$handoff_dir/.stamp_handoff"
+if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$handoff_stamp" ] \
+   && [ -s "$results/6_final.odb" ]; then
+  echo "=== handoff: views of $final_variant are current (stamp $handoff_stamp)"
+else
+  step handoff make handoff FLOW_VARIANT="$final_variant"
 fi
 
 # Supply feed points from the database under sign-off. The file is written
