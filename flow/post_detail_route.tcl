@@ -90,7 +90,15 @@ proc route_figures {} {
   return $figures
 }
 
+# The first route as a checkpoint, for work on this hook without routing again
+write_db $::results/5_2_route_first.odb
+
+# The global router needs the flow's layers and capacities in this session
+# too: without them, the incremental route stopped on a new buffer's pin
+# (GRT-0029) in run r11's first attempt
 remove_fillers
+source $::env(HARQ_FLOW_DIR)/fastroute.tcl
+source $::env(HARQ_FLOW_DIR)/global_route.tcl
 global_route -start_incremental
 extract_all routed
 

@@ -115,8 +115,8 @@ macros in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan and placement (`make synth`, `make floorplan`, `make place`) |
-| `make cts`, `make global-route`, `make route`, `make final` | clock trunk and trees, global and detailed routing, and the final database with its GDS |
-| `make signoff` | rebuilds to GDS, runs the whole `signoff run` and the own checks below on the final database, and fails unless all pass |
+| `make cts`, `make global-route`, `make route`, `make final` | clock trunk and trees, global and detailed routing (with the repair on extracted parasitics, a second route and antenna rounds in the same session, `flow/post_detail_route.tcl`), and the final database with its GDS |
+| `make signoff` | rebuilds to GDS, builds the hand-off views, runs the whole `signoff run` and the own checks below on the final database, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
 | `make handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built, from the final database |
 | `make bench` | the twelve bench runs on the RTL through `signoff run --only lock,design,bench` |
 | `make model-check` | the reference model's self-check |
@@ -126,7 +126,6 @@ macros in `$PDK_ROOT`.
 | `make scan-shift` | 0011 shifted through every scan chain of a placed netlist |
 | `make clock-check` | insertion, skew, trunk balance, gating coverage and gate-enable timing on a clock-tree database |
 | `make early` | `signoff run --early` on the placed database |
-| `make eco-route` | repair on the routed database with sign-off's parasitics, rerouted into the variant `<variant>_eco` (`ECO_MODE=shift` for a shift hold pass) |
 | `make pin-list` | the signal pins per edge, notch edges first, written to `doc/integration_pins.rst` |
 | `make handoff-compare` | the hand-off Liberty models against the flat routed block on 180 port arcs, within 50 ps |
 | `bash .ci/run` | the test command: model, cases, bench, coverage, mutants, global placement and the early checks, as CI runs them |
