@@ -93,9 +93,13 @@ proc route_figures {} {
 # The first route as a checkpoint, for work on this hook without routing again
 write_db $::results/5_2_route_first.odb
 
-# The global router needs the flow's layers and capacities in this session
-# too: without them, the incremental route stopped on a new buffer's pin
-# (GRT-0029) in run r11's first attempt
+# The routing stage sets no dont-use list, and without it the resizer sized a
+# buffer to probe_p_8, whose output pin lies above met4, and the incremental
+# global route stopped on it (GRT-0029, run r11's first attempt)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The global router gets the flow's layers and capacities in this session
+# too, as in the global routing stage
 remove_fillers
 source $::env(HARQ_FLOW_DIR)/fastroute.tcl
 source $::env(HARQ_FLOW_DIR)/global_route.tcl
