@@ -93,9 +93,7 @@ proc route_figures {} {
 # The first route as a checkpoint, for work on this hook without routing again
 write_db $::results/5_2_route_first.odb
 
-# The routing stage sets no dont-use list, and without it the resizer sized a
-# buffer to probe_p_8, whose output pin lies above met4, and the incremental
-# global route stopped on it (GRT-0029, run r11's first attempt)
+# The routing stage sets no dont-use list; every stage that repairs does
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The global router gets the flow's layers and capacities in this session
@@ -344,7 +342,25 @@ utl::info FLW 983 "$added cells added, $resized resized, wires removed from $unw
 # Second route and antennas
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_iterations 30 -allow_congestion
+# Run r11's first attempt stopped here with GRT-0029 on the output pin of a
+# buffer that the placement stage had added (load_slew28447), a pin with
+# shapes on li1. If the incremental route stops again, the pin's cell is
+# reported and the global route is run whole, after pin access as in the
+# global routing stage, so that every net has guides again.
+utl::teeStringBegin
+set failed [catch {global_route -end_incremental -congestion_iterations 30 -allow_congestion} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  utl::warn FLW 991 "Incremental global route stopped: $message"
+  if {[regexp {Pin (\S+)/(\S+) does not have} $text all inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL"} {
+      utl::warn FLW 992 "$inst_name is [[$inst getMaster] getName], [$inst getPlacementStatus] at [$inst getLocation], was [expr {[dict exists $placed $inst_name] ? [lindex [dict get $placed $inst_name] 0] : {not there}}]"
+    }
+  }
+  pin_access
+  global_route -congestion_iterations 30 -allow_congestion
+}
 detailed_route {*}$::all_args
 
 # A round whose diodes cannot be legalized is taken back whole, because the
