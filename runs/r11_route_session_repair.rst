@@ -40,7 +40,72 @@ overshoots, and insertion fell by 0.118 ns; it still misses 3.5 ns.
 (1,122 x 1,746 um) and combine (1,785 x 2,171 um) flops still exceed the
 1.1 mm box; the output region (291 x 781 um) fits.
 
-Repair after detailed routing
------------------------------
+Routed-database ECO on run r10
+------------------------------
 
-FILL-IN
+Before run r11, the repair after routing was tried as a new session on run
+r10's routed database (the former ``make eco-route``), at three and six
+threads. Each attempt extracted the database with the kit's rules, repaired
+(107 resized, 89 buffers, 50 hold buffers), legalized only new and resized
+cells and removed the wires of the 569 touched nets:
+
+* with moved cells abutting locked ones, pin access left a locked cell's
+  RESET_B pin without an access point and the route stopped (DRT-1231);
+* with one site of padding around moved cells, pin access passed, and the
+  route stopped after its first pass with DRT-1010 ("Unsupported
+  non-orthogonal wire") on 80 nets that the repair had not touched. Each of
+  their wires has a path that turns into a point with an extension, which
+  the router reads back as one diagonal segment; 1,459 nets of the block
+  hold such a point;
+* with the wires of all such nets removed beforehand (1,316 after repair),
+  the first pass ended with 879,623 violations (512,718 shorts on met2) and
+  the second pass was not converging; the attempt was stopped.
+
+The ECO script was removed, and the repair moved into the routing session
+(design review, DR-35).
+
+Check of the routing-session hook on run r10
+--------------------------------------------
+
+The hook (``flow/post_detail_route.tcl``) was run once in the routing stage
+on a copy of run r10's global route, with ``DETAILED_ROUTE_END_ITERATION=1``
+so that the first route stops early. It extracted, took one clk_dmd flop off
+a net between tree levels, gave 30 synchronizer first stages a delay cell,
+repaired (104 resized, 89 buffers, 6 hold buffers), removed the wires of 583
+touched nets, routed a second time in the same session without DRT-1010,
+and began its first antenna round (130 nets, 285 diodes legalized). That
+check was stopped there; its violation counts are those of an unfinished
+route and say nothing of the result.
+
+Detailed routing and repair in the routing session
+--------------------------------------------------
+
+The first attempt routed for 94 minutes (0 violations after 14 passes) and
+extracted the result. Its figures at that point, func mode with scan_en and
+test_mode free, are below.
+
+::
+
+   setup slack slow (ns)                 1.104
+   hold slack slow (ns)                 -0.148
+   setup slack fast (ns)                 3.825
+   hold slack fast (ns)                 -0.073
+   setup endpoints failing                   0
+   hold endpoints failing                   16
+   slew violations                         884
+   capacitance violations                   42
+
+The setup miss of run r10 at hresetn is gone with the new bound. The hook
+then took one clk_dmd flop off a net between tree levels, gave 30
+synchronizer first stages a delay cell, and repaired (115 resized, 108
+buffers, 52 hold buffers, 191 cells added in all, 649 nets unwired), and
+the incremental global route stopped with GRT-0029 ("Pin
+load_slew28447/X does not have geometries below the max routing layer
+(met4)"). The stage failed, and its database was not written. That buffer
+was added in the placement stage; its output pin has shapes on li1. The
+cause was not found: no standard cell of the kit has a signal pin without
+shapes at or below met4, and a repair on run r10's routed database without
+the dont-use list routed incrementally without error. The hook now sets the
+dont-use list and the flow's routing layers, writes the first route as a
+checkpoint, and on such a stop reports the cell and routes globally in
+whole. The second attempt (commit 59acfe2 for the hook) is ROUTE-STATE

@@ -23,23 +23,32 @@ shows the cells of the same run coloured by unit after the clock tree.
 
 The design is **not signed off**. The RTL is frozen (specification,
 section 14). Figures below name the run and the commit they come from; run
-records are in `runs/`. Run r10 is the first layout of the frozen RTL, built
-by `make` on the outline of specification section 10.1 (3,190 x 3,077 um box,
-1,276 x 1,384 um notch) with the flow of commit `10660ae`. It was routed with
-no detailed-routing violation, and the whole `signoff run` in func and shift
-at every corner ran on it through `scripts/signoff_all.sh`, the script
-behind `make signoff`, on this build (not from a clean checkout). Its items
-are in the rows below, in `signoff/pending` and in
-`runs/r10_compact_floorplan.rst`, and its figures in `runs/signoff.csv`
-(written by `--record`). Its verdict line: "SIGNOFF FAIL hsdsch_harq (not
-signed off): 22 passed; failed: rtl, grid, ir, rebuilt; open: antenna,
-slack, clocks, electrical". DRC (3 of 3) and LVS (10 of 10) pass. rtl, grid
-and ir failed only on pending rows left from r09, removed since, and
-rebuilt because the run started before the Liberty models in `liberty/`
-were committed; no run has confirmed those four since. The repair on the routed database (`make eco-route`)
-stopped in its detailed route on r10 (DRT-1231), so no repaired figure
-exists. CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
-`f42ea7b`: "ci: 6 passed, 0 failed".
+records are in `runs/`.
+
+Run r10 (flow of commit `10660ae`) is the last layout on which the whole
+`signoff run` in func and shift at every corner has run, through
+`scripts/signoff_all.sh` on that session's build (not from a clean
+checkout). Its verdict line: "SIGNOFF FAIL hsdsch_harq (not signed off): 22
+passed; failed: rtl, grid, ir, rebuilt; open: antenna, slack, clocks,
+electrical". DRC (3 of 3) and LVS (10 of 10) pass. rtl, grid and ir failed
+only on pending rows left from r09, removed since, and rebuilt because the
+Liberty models were committed after the run started. Its items are in the
+rows below, in `signoff/pending` and in `runs/r10_compact_floorplan.rst`, and
+its figures in `runs/signoff.csv`.
+
+Run r11 is being built by `make final` in a fresh clone with an empty build
+folder (`runs/r11_route_session_repair.rst`). It carries the fixes that the
+reading of r10's sign-off found (design review, cases DR-31 to DR-37): the
+hresetn bound into the core's synchronizer, a buffer at every scan port,
+regional balance stages sized from their measured delay, and the repair
+after detailed routing moved into the routing session, with delay cells at
+the synchronizer first stages for shift hold. The routed-database ECO in a
+new session was removed, because the router cannot read back some of its own
+wires there (DRT-1010). STATE-R11
+
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at `8736fb7`,
+run with `NUM_CORES=3` beside the build: "ci: 6 passed, 0 failed" (41
+minutes).
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -49,14 +58,14 @@ exists. CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
 | Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 26 of 30 / 14 of 20 | 12 of 12; 97.95% lines, 97.29% branches; 27 of 30 / 18 of 20 | signoff function checks in CI, `f42ea7b` | met |
 | Cells after synthesis | planned about 67,000, ceiling 70,000 | 67,054 | r10 | within ceiling |
 | Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` on r10 `4_cts` | met |
-| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 45.047% after the tree (cells and taps 0.733 mm2, macros 2.845 mm2, L core 7.944 mm2) | `make check-floorplan` on r10 `4_cts` | missed by 0.0002 points after the tree; held on the routed database |
-| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.29 x 0.82 mm; intake 0.35 x 1.53, readout 1.17 x 1.80, combine 1.72 x 2.17 mm | `make check-floorplan` on r10 `4_cts` | missed for the three regions that own SRAMs |
-| clk_core insertion at ss | 3.5 ns | 5.381 ns (placement parasitics; best of four trees: 5.954, 6.430 and 5.639 ns for the others) | `make clock-check` on r10 `4_cts` | missed |
-| clk_core skew at ss | 0.6 ns | 0.478 ns | `make clock-check` on r10 `4_cts` | met before routing |
-| Trunk arrivals at the four gates, ss | within 0.3 ns | 0.159 ns | `make clock-check` on r10 `4_cts` | met before routing |
-| Clock-pin slew at tt | 150 ps | 122 ps over 7,682 sinks | `make clock-check` on r10 `4_cts` | met before routing |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` on r10 `4_cts` | met |
-| Gate enables, setup / hold at ss | no violation, no exception | worst +7.369 / +4.378 ns | `make clock-check` on r10 `4_cts` | met |
+| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 45.03% after the tree (cells 0.731 mm2, macros 2.845 mm2, L core 7.944 mm2); r10: 45.047% | `make check-floorplan` on r11 `4_cts` (clone at `ffab4db`) | met after the tree |
+| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.29 x 0.78 mm; intake 0.32 x 1.51, readout 1.12 x 1.75, combine 1.79 x 2.17 mm | `make check-floorplan` on r11 `4_cts` | missed for the three regions that own SRAMs |
+| clk_core insertion at ss | 3.5 ns | 5.263 ns (placement parasitics); r10 5.381 ns, other trees 5.954, 6.430 and 5.639 ns | `make clock-check` on r11 `4_cts` | missed |
+| clk_core skew at ss / ff | 0.6 ns | 0.417 / 0.165 ns | `make clock-check` on r11 `4_cts` | met before routing |
+| Trunk arrivals at the four gates, ss | within 0.3 ns | 0.159 ns | `make clock-check` on r11 `4_cts` | met before routing |
+| Clock-pin slew at tt | 150 ps | 130 ps over 7,682 sinks | `make clock-check` on r11 `4_cts` | met before routing |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` on r11 `4_cts` | met |
+| Gate enables, setup / hold at ss | no violation, no exception | worst +7.382 / +4.256 ns | `make clock-check` on r11 `4_cts` | met |
 | Setup, func, ss, extracted | no violation | -0.481 ns on one endpoint (hresetn to u_core_sees_resets.sync_q[0]) | signoff on r10 | open |
 | Hold, func, ss / tt / ff, extracted | no violation | -0.059 / -0.048 / -0.042 ns (1 / 6 / 17 endpoints, scan-data pins) | signoff on r10 | open |
 | Hold, shift, ss / tt / ff, extracted | no violation | -0.303 / -0.176 / -0.140 ns (9 / 13 / 28 endpoints into FIFO pointer synchronizers) | signoff on r10 | open (r09: -4.05 ns) |
@@ -69,23 +78,23 @@ exists. CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
 
 Known weaknesses:
 
-* The clk_core insertion misses 3.5 ns at ss by about 1.9 ns on the best of
-  four trees measured on this outline (run r10). Balance cells make up much
-  of each latest path (eight clkbuf_4 stages, 1.89 ns, after the output
-  gate), and the combine region's spines to IR clock pins 1.4 to 3.0 mm from
-  its root set the target that the rest are padded to. The regional balance
-  sizes its clkbuf_4 stages at 0.2 ns against 0.23 to 0.25 ns measured, so
-  two regions overshoot by about 0.3 ns.
+* The clk_core insertion misses 3.5 ns at ss by about 1.8 ns (5.263 ns on
+  run r11's tree, placement parasitics). Balance cells make up much of each
+  latest path, and the combine region's spines to IR clock pins 1.4 to 3.0
+  mm from its root set the target that the rest are padded to.
 * The read-data and write-side registers beside each SRAM belong to the
   region that owns it, so the intake, readout and combine flops span 1.5 to
   2.2 mm and miss the 1.1 mm box.
-* The one setup miss after global routing is an hresetn path into the
-  clk_core view of that reset, which the constraints bound to one clk_core
-  period after 11 ns of input delay.
-* Repair after detailed routing is scripted (`make eco-route`); on run r09
-  it took setup at ss from -2.79 to -1.51 ns, and on r10 its detailed route
-  stopped on a pin without an access point (DRT-1231) that the repair had
-  not touched.
+* The router cannot read back some of its own wires in a new session
+  (DRT-1010 on paths that turn into a point with an extension), so no
+  repair can be routed on a saved routed database; the repair after routing
+  runs inside the routing session. Its first attempt on run r11 stopped in
+  the incremental global route with GRT-0029 on a buffer's output pin,
+  whose cause is not found; the hook now reports such a cell and routes
+  globally in whole instead.
+* Shift-mode hold at the synchronizers is met by construction (a delay cell
+  on each first stage's input), not by a hold repair in shift mode, because
+  one OpenROAD session holds one mode only.
 * Icarus Verilog 13 cannot compile several units as written, so the
   four-state simulation runs the RTL as Yosys elaborates it.
 * Mutant survivors: 27 of 30 mutants over all modules and 18 of 20 in
