@@ -108,4 +108,36 @@ shapes at or below met4, and a repair on run r10's routed database without
 the dont-use list routed incrementally without error. The hook now sets the
 dont-use list and the flow's routing layers, writes the first route as a
 checkpoint, and on such a stop reports the cell and routes globally in
-whole. The second attempt (commit 59acfe2 for the hook) is ROUTE-STATE
+whole. The second attempt ran ``make final`` from commit 82ed8dd in the same
+clone; global routing and the stages before it were kept by their stamps.
+While its first route ran, the clone was moved to commit 59acfe2, whose hook
+adds the report and the whole global route on such a stop, so the hook ran
+as committed there. The route stage's stamp still names the hook of 82ed8dd,
+so a later ``make`` in that clone routes again. The first route again ended
+with 0 violations after 14 passes, with the figures above. The incremental
+global route passed this time (no FLW-0991), the second route ended with 0
+violations, and three antenna rounds placed 276, 45 and 7 diodes on 182, 13
+and 3 nets and left none. The hook's report:
+
+::
+
+   clock sinks      1 registers taken off nets between tree levels
+   synchronizers    30 first stages given a delay cell
+   margins          setup 0.0 ns, hold 0.05 ns (func, scan_en and test_mode free)
+   cells            191 added, 115 resized
+   rerouted nets    649
+   antennas         3 repair rounds, 0 nets left
+
+   figure                           first route   repaired
+   setup slack slow (ns)                 1.104      0.312
+   hold slack slow (ns)                 -0.148      0.213
+   setup slack fast (ns)                 3.825      3.590
+   hold slack fast (ns)                 -0.073      0.050
+   setup endpoints failing                   0          0
+   hold endpoints failing                   16          0
+   slew violations                         884        134
+   capacitance violations                   42         30
+
+These figures are the flow's own timer on its own extraction, in func mode
+only; shift mode and the sign-off's checks are not in them. The finishing
+stage and the sign-off run had not ended when this record was written.

@@ -44,7 +44,16 @@ regional balance stages sized from their measured delay, and the repair
 after detailed routing moved into the routing session, with delay cells at
 the synchronizer first stages for shift hold. The routed-database ECO in a
 new session was removed, because the router cannot read back some of its own
-wires there (DRT-1010). STATE-R11
+wires there (DRT-1010). Run r11 has been routed with no violation; its
+repair in the routing session, on extracted parasitics in func mode with
+scan_en and test_mode free, took worst slack at ss from +1.104 to +0.312 ns
+(setup) and from -0.148 to +0.213 ns (hold), hold at ff from -0.073 to
++0.050 ns, slew misses from 884 to 134 pins and capacitance misses from 42
+to 30, with 191 cells added, 115 resized and three antenna rounds leaving no
+antenna net (`flow/post_detail_route.tcl` report). Its finishing stage and
+its sign-off run had not ended when these notes were written, so r11 has no
+sign-off figure yet, and the rows below keep r10's sign-off figures where
+r11 has none.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at `8736fb7`,
 run with `NUM_CORES=3` beside the build: "ci: 6 passed, 0 failed" (41
