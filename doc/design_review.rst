@@ -512,3 +512,23 @@ causes found there and the fix that run r11 carries. Run r11 is built by
      - The repair is part of the route stage, and NUM_CORES is 12 by
        default.
      - run r11, make signoff
+   * - DR-38
+     - After the second route and three antenna rounds in the routing
+       session, the sign-off's check of the technology LEF's rules finds
+       2,016 met3 minimum-area shapes and one met1 NS_Metal shape on run
+       r11's final database, although the router's last pass reported none;
+       run r10, routed in one pass, had none.
+     - Serious
+     - Not fixed. The suspected cause, shapes that a later route in the same
+       session no longer holds to the minimum-area rule, is not yet shown;
+       the first route is kept as 5_2_route_first.odb for that comparison.
+     - signoff routing check on run r11 (pending row routing)
+   * - DR-39
+     - Shift hold at ff misses by 0.023 ns on 9 endpoints, from hclk
+       register data (u_ahb.creg_wdata) into clk_core registers (u_ctrl),
+       which func mode treats as a crossing held stable by the request and
+       acknowledge. Only synchronizer first stages got delay cells.
+     - Minor
+     - Not fixed. A delay cell on such data inputs, as on the synchronizers,
+       or a hold repair in a shift-mode session, would serve.
+     - signoff slack on run r11 (hold shift ff)

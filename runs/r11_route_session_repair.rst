@@ -139,5 +139,68 @@ and 3 nets and left none. The hook's report:
    capacitance violations                   42         30
 
 These figures are the flow's own timer on its own extraction, in func mode
-only; shift mode and the sign-off's checks are not in them. The finishing
-stage and the sign-off run had not ended when this record was written.
+only. The finishing stage then wrote ``6_final.odb`` and ``6_final.gds``
+(``layout_final.png``); global routing had no overflow.
+
+Sign-off checks on the final database
+-------------------------------------
+
+In the build clone (commit 59acfe2), ``signoff run signoff/hsdsch_harq.toml
+--only slack,clocks,electrical,antenna,constrained,exceptions,routing,placement,parasitics
+-j 12 --out build/signoff/r11_partial``:
+
+::
+
+   FAIL  antenna      1 of 2 items passed, 286 s
+           fail pending/*: nothing fails under the pending row hsdsch_harq:antenna: remove the row
+   PASS  placement    4 of 4 items passed, 308 s
+   OPEN  electrical   11 of 19 items passed, 915 s
+           fail slew/func/ss_100C_1v60: 134 pins over; worst ANTENNA_1208/DIODE 1.288 ns (at most 1)
+           fail capacitance/func/ss_100C_1v60: 30 pins over; worst u_ir_buffer.g_bank[5].u_bank.u_macro/dout1[13] 143.4 fF (at most 27.56)
+           (and the same two at tt and ff, and in shift)
+   PASS  parasitics   3 of 3 items passed, 919 s
+   OPEN  slack        41 of 42 items passed, 920 s
+           fail hold/shift/ff_n40C_1v95: -0.022925 ns (at least 0), u_ahb.creg_wdata[3]$_DFFE_PN0P_/Q to u_ctrl.table_base[75]$_DFFE_PN0P_/D; 9 of 21802 endpoints miss, by 0.1299 ns in all
+   PASS  exceptions   3 of 3 items passed, 1224 s
+   PASS  constrained  19 of 19 items passed, 1224 s
+   FAIL  clocks       16 of 17 items passed, 1224 s
+           fail pending/*: nothing fails under the pending row hsdsch_harq:clocks: remove the row
+   FAIL  routing      5 of 7 items passed, 1617 s
+           fail rules/Min_Area/met3: 2016 in .../routing/violations.txt: _000374_ at 1808.362 1448.740 um, _000382_ at 1763.283 1196.460 um, _000391_ at 2012.398 1305.260 um and 2013 more
+           fail rules/NS_Metal/met1: 1 in .../routing/violations.txt: net22862 at 1559.365 1206.865 um
+   SIGNOFF FAIL hsdsch_harq (not signed off): 4 passed; failed: routing, antenna, clocks; open: slack, electrical; not run: (every other check)
+
+antenna and clocks fail only on their pending rows from run r10, removed
+after this run. The routing check fails on 2,016 met3 minimum-area shapes
+that the router's own last pass did not report; run r10, routed in one
+pass, had none. The worst slack of each mode and corner, from the run's
+setup and hold reports:
+
+======  ======  ==========  =========
+Mode    Corner  Setup (ns)  Hold (ns)
+======  ======  ==========  =========
+func    ss      +0.312      +0.213
+func    tt      +2.577      +0.070
+func    ff      +3.590      +0.037
+shift   ss      +17.615     +0.121
+shift   tt      +19.849     +0.011
+shift   ff      +20.837     -0.023
+======  ======  ==========  =========
+
+The shift hold miss is on hclk register data into clk_core registers (the
+core register window), which func mode treats as a crossing that the
+request and acknowledge hold stable; only synchronizer first stages got
+delay cells. The slew misses sit at antenna diodes that the routing
+session's antenna rounds added after its repair, and the capacitance misses
+at read-data pins of IR bank 5 and TTI bank 1, the two banks whose pins face
+a channel and whose read buffers were lost before global routing, as in run
+r10.
+
+``make clock-check`` on ``6_final.odb`` (placement parasitics, no SPEF):
+insertion 5.340 / 2.041 ns at ss / ff, skew 0.357 / 0.170 ns, trunk 0.228 /
+0.162 ns, tt clock-pin slew 133 ps. ``make check-floorplan`` on the same
+database: utilization over the L 45.302% (repair after routing and 328
+antenna diodes added 21,792 um2 of cells), region boxes as after the tree.
+
+Not run on r11: the function, logic, grid, power, IR, DRC, LVS and rebuilt
+checks, ``make handoff``, and ``make signoff`` as a whole.

@@ -10,9 +10,9 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-![Routed layout of run r10, met1 to met5](runs/layout_final.png)
+![Routed layout of run r11, met1 to met5](runs/layout_final.png)
 
-The picture shows the routed block of run r10 (`6_final.gds`, drawn by
+The picture shows the routed block of run r11 (`6_final.gds`, drawn by
 `scripts/gds_picture.py`): the notch at the north east, left empty, the
 three TTI-buffer macros on the south half of the west edge, three IR banks
 on the arm's north edge and below it, four IR banks on the band's south and
@@ -44,16 +44,22 @@ regional balance stages sized from their measured delay, and the repair
 after detailed routing moved into the routing session, with delay cells at
 the synchronizer first stages for shift hold. The routed-database ECO in a
 new session was removed, because the router cannot read back some of its own
-wires there (DRT-1010). Run r11 has been routed with no violation; its
-repair in the routing session, on extracted parasitics in func mode with
-scan_en and test_mode free, took worst slack at ss from +1.104 to +0.312 ns
-(setup) and from -0.148 to +0.213 ns (hold), hold at ff from -0.073 to
-+0.050 ns, slew misses from 884 to 134 pins and capacitance misses from 42
-to 30, with 191 cells added, 115 resized and three antenna rounds leaving no
-antenna net (`flow/post_detail_route.tcl` report). Its finishing stage and
-its sign-off run had not ended when these notes were written, so r11 has no
-sign-off figure yet, and the rows below keep r10's sign-off figures where
-r11 has none.
+wires there (DRT-1010). Run r11 has been routed with no violation, and its
+repair in the routing session took 191 cells and three antenna rounds
+(`flow/post_detail_route.tcl` report). On its final database, `signoff run
+--only slack,clocks,electrical,antenna,constrained,exceptions,routing,placement,parasitics`
+(in the build clone at commit `59acfe2`) gave: every setup item met (func
+ss +0.312 ns), every func hold item met (ss +0.213, ff +0.037 ns), shift
+hold at ff -0.023 ns on 9 endpoints (hclk register data into clk_core
+registers), clocks, antenna, placement, parasitics, constrained and
+exceptions passing (clocks and antenna failing only on their r10 pending
+rows, removed since), routing failing, and electrical open on 134 slew pins (antenna diodes,
+worst 1.288 ns) and 30 SRAM read-data pins of IR bank 5 and TTI bank 1 (up to 143.4 fF).
+The routing check fails on r11 with 2,016 met3 minimum-area violations and
+one met1 NS_Metal violation that the router's own last pass did not report
+(r10 had none); its cause is not yet found. The rest of the sign-off (function, logic, grid, power, IR, DRC,
+LVS, rebuilt) has not run on r11, and no `make signoff` from a clean
+checkout has run.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at `8736fb7`,
 run with `NUM_CORES=3` beside the build: "ci: 6 passed, 0 failed" (41
@@ -75,12 +81,12 @@ minutes).
 | Clock-pin slew at tt | 150 ps | 130 ps over 7,682 sinks | `make clock-check` on r11 `4_cts` | met before routing |
 | Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` on r11 `4_cts` | met |
 | Gate enables, setup / hold at ss | no violation, no exception | worst +7.382 / +4.256 ns | `make clock-check` on r11 `4_cts` | met |
-| Setup, func, ss, extracted | no violation | -0.481 ns on one endpoint (hresetn to u_core_sees_resets.sync_q[0]) | signoff on r10 | open |
-| Hold, func, ss / tt / ff, extracted | no violation | -0.059 / -0.048 / -0.042 ns (1 / 6 / 17 endpoints, scan-data pins) | signoff on r10 | open |
-| Hold, shift, ss / tt / ff, extracted | no violation | -0.303 / -0.176 / -0.140 ns (9 / 13 / 28 endpoints into FIFO pointer synchronizers) | signoff on r10 | open (r09: -4.05 ns) |
-| Slew and capacitance | 1 ns; pin limits | 587 pins over 1 ns at ss; 43 SRAM dout pins up to 147.6 fF against 27.56 fF | signoff on r10 | open |
-| Antennas | none | 164 nets (145 diodes and 969 jumpers placed at global routing) | signoff on r10 | open (r09: 1,261) |
-| Clock-pin slew at tt, port skew in shift | 150 ps; 1.5 ns | 234 ps on one clk_dmd pin (1 of 8,232); port skew passes | signoff on r10 | open |
+| Setup, every mode and corner, extracted | no violation | func +0.312 / +2.577 / +3.590 ns at ss / tt / ff; shift +17.6 ns or more (r10: -0.481 ns at hresetn) | `signoff run --only` on r11 | met |
+| Hold, func, ss / tt / ff, extracted | no violation | +0.213 / +0.070 / +0.037 ns (r10: -0.059 / -0.048 / -0.042 ns) | `signoff run --only` on r11 | met |
+| Hold, shift, ss / tt / ff, extracted | no violation | +0.121 / +0.011 / -0.023 ns (9 endpoints at ff, hclk data into clk_core registers; r10: -0.303 / -0.176 / -0.140 ns) | `signoff run --only` on r11 | open at ff |
+| Slew and capacitance | 1 ns; pin limits | 134 pins over 1 ns at ss (antenna diodes, worst 1.288 ns); 30 SRAM dout pins of IR bank 5 and TTI bank 1 up to 143.4 fF against 27.56 fF (r10: 587 and 43) | `signoff run --only` on r11 | open |
+| Antennas | none | none (r10: 164 nets) | `signoff run --only` on r11 | met |
+| Clock-pin slew at tt, port skew | 150 ps; sign-off's port-skew bound | pass (r10: 234 ps on one clk_dmd pin) | `signoff run --only` on r11 | met |
 | Grid, IR drop, RTL against the netlist, routing, placement, macros, crossings, equivalence, structure, gate-level bench, power, timing constraints | pass | pass | signoff on r10 | met |
 | Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; open: antenna, electrical, slack, clocks; failed: rtl, grid, ir (stale r09 pending rows, since removed) and rebuilt (models committed after the run started); DRC 3/3, LVS 10/10 pass; power 82.41 mW on the workload | signoff on r10, flow of `10660ae` | open |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
