@@ -516,12 +516,19 @@ causes found there and the fix that run r11 carries. Run r11 is built by
      - After the second route and three antenna rounds in the routing
        session, the sign-off's check of the technology LEF's rules finds
        2,016 met3 minimum-area shapes and one met1 NS_Metal shape on run
-       r11's final database, although the router's last pass reported none;
-       run r10, routed in one pass, had none.
+       r11's final database, although the router's last pass in the session
+       reported none; run r10, routed in one pass, had none. The router's own
+       checker (``drt::check_drc``) read in a new session finds 36
+       violations on the first route (``5_2_route_first.odb``) and more than
+       30,000 (10,000 each of metal spacing, minimum area and short, where
+       its report stops counting) on ``5_2_route.odb`` after the second
+       route and the antenna rounds.
      - Serious
-     - Not fixed. The suspected cause, shapes that a later route in the same
-       session no longer holds to the minimum-area rule, is not yet shown;
-       the first route is kept as 5_2_route_first.odb for that comparison.
+     - Not fixed. The second route in the session does not leave a database
+       that holds the rules when read again, so the repair after routing
+       still has no clean way to be routed. A whole route from the guides
+       after the repair, with every wire removed first, reads no old wire
+       and is the next candidate.
      - signoff routing check on run r11 (pending row routing)
    * - DR-39
      - Shift hold at ff misses by 0.023 ns on 9 endpoints, from hclk

@@ -173,7 +173,14 @@ In the build clone (commit 59acfe2), ``signoff run signoff/hsdsch_harq.toml
 antenna and clocks fail only on their pending rows from run r10, removed
 after this run. The routing check fails on 2,016 met3 minimum-area shapes
 that the router's own last pass did not report; run r10, routed in one
-pass, had none. The worst slack of each mode and corner, from the run's
+pass, had none. The router's checker (``drt::check_drc``, each database
+read in a new session at six to eight threads) found 36 violations on the
+first route, ``5_2_route_first.odb`` (29 metal spacing, 7 NS metal), and on
+``5_2_route.odb``, after the second route and the antenna rounds, 10,000
+each of metal spacing, minimum area and short (where its report stops
+counting), 137 minimum width, 75 minimum hole and 43 NS metal. The second
+route in the session is therefore what breaks the rules, and r11's final
+database is not a clean layout. The worst slack of each mode and corner, from the run's
 setup and hold reports:
 
 ======  ======  ==========  =========

@@ -57,7 +57,12 @@ rows, removed since), routing failing, and electrical open on 134 slew pins (ant
 worst 1.288 ns) and 30 SRAM read-data pins of IR bank 5 and TTI bank 1 (up to 143.4 fF).
 The routing check fails on r11 with 2,016 met3 minimum-area violations and
 one met1 NS_Metal violation that the router's own last pass did not report
-(r10 had none); its cause is not yet found. The rest of the sign-off (function, logic, grid, power, IR, DRC,
+(r10 had none). The router's checker, read in a new session, finds 36
+violations on r11's first route and over 30,000 after the session's second
+route and antenna rounds, so the second route in the session leaves a
+layout that does not hold the rules (design review DR-38): r11's final
+database is not a clean layout, and the repair after routing still has no
+clean way to be routed. The rest of the sign-off (function, logic, grid, power, IR, DRC,
 LVS, rebuilt) has not run on r11, and no `make signoff` from a clean
 checkout has run.
 
