@@ -111,7 +111,8 @@ Known weaknesses:
   runs inside the routing session. Its first attempt on run r11 stopped in
   the incremental global route with GRT-0029 on a buffer's output pin,
   whose cause is not found; the hook now reports such a cell and routes
-  globally in whole instead.
+  globally in whole instead. Its second route in the session leaves a
+  layout that breaks the rules when read again (design review DR-38).
 * Shift-mode hold at the synchronizers is met by construction (a delay cell
   on each first stage's input), not by a hold repair in shift mode, because
   one OpenROAD session holds one mode only.
