@@ -36,15 +36,16 @@ Liberty models were committed after the run started. Its items are in the
 rows below, in `signoff/pending` and in `runs/r10_compact_floorplan.rst`, and
 its figures in `runs/signoff.csv`.
 
-Run r11 is being built by `make final` in a fresh clone with an empty build
-folder (`runs/r11_route_session_repair.rst`). It carries the fixes that the
+Run r11 was built by `make final` in a fresh clone with an empty build
+folder (`runs/r11_route_session_repair.rst`; the commits that built each
+stage are named there). It carries the fixes that the
 reading of r10's sign-off found (design review, cases DR-31 to DR-37): the
 hresetn bound into the core's synchronizer, a buffer at every scan port,
 regional balance stages sized from their measured delay, and the repair
 after detailed routing moved into the routing session, with delay cells at
 the synchronizer first stages for shift hold. The routed-database ECO in a
 new session was removed, because the router cannot read back some of its own
-wires there (DRT-1010). Run r11 has been routed with no violation, and its
+wires there (DRT-1010). Run r11 was routed with no router violation, and its
 repair in the routing session took 191 cells and three antenna rounds
 (`flow/post_detail_route.tcl` report). On its final database, `signoff run
 --only slack,clocks,electrical,antenna,constrained,exceptions,routing,placement,parasitics`
@@ -86,12 +87,13 @@ minutes).
 | Clock-pin slew at tt | 150 ps | 130 ps over 7,682 sinks | `make clock-check` on r11 `4_cts` | met before routing |
 | Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` on r11 `4_cts` | met |
 | Gate enables, setup / hold at ss | no violation, no exception | worst +7.382 / +4.256 ns | `make clock-check` on r11 `4_cts` | met |
-| Setup, every mode and corner, extracted | no violation | func +0.312 / +2.577 / +3.590 ns at ss / tt / ff; shift +17.6 ns or more (r10: -0.481 ns at hresetn) | `signoff run --only` on r11 | met |
-| Hold, func, ss / tt / ff, extracted | no violation | +0.213 / +0.070 / +0.037 ns (r10: -0.059 / -0.048 / -0.042 ns) | `signoff run --only` on r11 | met |
+| Setup, every mode and corner, extracted | no violation | func +0.312 / +2.577 / +3.590 ns at ss / tt / ff; shift +17.6 ns or more (r10: -0.481 ns at hresetn) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
+| Hold, func, ss / tt / ff, extracted | no violation | +0.213 / +0.070 / +0.037 ns (r10: -0.059 / -0.048 / -0.042 ns) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
 | Hold, shift, ss / tt / ff, extracted | no violation | +0.121 / +0.011 / -0.023 ns (9 endpoints at ff, hclk data into clk_core registers; r10: -0.303 / -0.176 / -0.140 ns) | `signoff run --only` on r11 | open at ff |
 | Slew and capacitance | 1 ns; pin limits | 134 pins over 1 ns at ss (antenna diodes, worst 1.288 ns); 30 SRAM dout pins of IR bank 5 and TTI bank 1 up to 143.4 fF against 27.56 fF (r10: 587 and 43) | `signoff run --only` on r11 | open |
-| Antennas | none | none (r10: 164 nets) | `signoff run --only` on r11 | met |
-| Clock-pin slew at tt, port skew | 150 ps; sign-off's port-skew bound | pass (r10: 234 ps on one clk_dmd pin) | `signoff run --only` on r11 | met |
+| Antennas | none | none (r10: 164 nets) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
+| Clock-pin slew at tt, port skew | 150 ps; sign-off's port-skew bound | pass (r10: 234 ps on one clk_dmd pin) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
+| Routing rules (technology LEF) | no violation | 2,016 met3 minimum-area and 1 met1 NS_Metal violations (r10: none) | `signoff run --only` on r11 | open (DR-38) |
 | Grid, IR drop, RTL against the netlist, routing, placement, macros, crossings, equivalence, structure, gate-level bench, power, timing constraints | pass | pass | signoff on r10 | met |
 | Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; open: antenna, electrical, slack, clocks; failed: rtl, grid, ir (stale r09 pending rows, since removed) and rebuilt (models committed after the run started); DRC 3/3, LVS 10/10 pass; power 82.41 mW on the workload | signoff on r10, flow of `10660ae` | open |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
