@@ -148,7 +148,9 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 export HARQ_GRT_ADJUSTMENT   ?= 0.20 0.20 0.10 0.10
 # The flow's repair after global routing legalizes with the default reach,
 # which cannot place a buffer dropped into the notch or across a macro; the
-# hook below repairs and legalizes with the placement stage's reach
+# hook below repairs and legalizes with the placement stage's reach. It is
+# the last repair: it also gives the shift-mode hold paths their delay
+# cells, and repairs every failing endpoint with a hold margin of 0.25 ns.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 # Antenna repair runs in the hook above, with a margin and diodes, and
@@ -162,8 +164,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# Repair on extracted parasitics, a second route and antenna rounds, in the
-# session that routed the block
+# Antenna rounds in the session that routed the block; no extraction, no
+# repair and no second route (design review DR-38)
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/post_detail_route.tcl
 
 # ----------------------------------------------------------------------------
