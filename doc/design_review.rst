@@ -431,8 +431,10 @@ below with the fix as built on main.
 
 The sign-off run on the routed database of run r10 and the attempts of the
 routed-database ECO on it were read path by path. The cases below are the
-causes found there and the fix that run r11 carries. Run r11 is built by
-``make signoff``.
+causes found there and the fix that run r11 carries. Cases DR-38 to DR-41
+come from run r11's routing log and its sign-off checks, with the fix that
+run r12 carries; DR-42 and DR-43 come from run r12's sign-off, with fixes
+committed after it and not yet built.
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +479,9 @@ causes found there and the fix that run r11 carries. Run r11 is built by
        net between its levels, which also feeds six leaf buffers; its clock
        pin read 234 ps of slew at tt against 150 ps.
      - Minor
-     - The repair after detailed routing gives each register on such a net
-       a clkbuf_2 beside it. On run r10 that was this one flop.
+     - Each register on such a net gets a clkbuf_2 beside it, in the repair
+       after detailed routing on run r11 and at global routing since run
+       r12. On runs r10 to r12 that was this one flop.
      - run r11, route log (FLW-0986) and signoff clocks check (slew at tt)
    * - DR-35
      - The routed-database ECO, a new session on the routed block, cannot
@@ -501,8 +504,9 @@ causes found there and the fix that run r11 carries. Run r11 is built by
        time for hold, and one OpenROAD session holds one mode only.
      - Serious
      - Each synchronizer first stage that a logic or register output drives
-       gets a dlygate4sd3_1 on its D input in the routing session. In func
-       mode these inputs are crossings bounded by one clk_core period.
+       gets a dlygate4sd3_1 on its D input (in the routing session on run
+       r11, at global routing since run r12). In func mode these inputs are
+       crossings bounded by one clk_core period.
      - run r11, signoff slack (hold shift at ss, tt, ff)
    * - DR-37
      - make signoff signed off the flow's database without the repair after
@@ -524,18 +528,85 @@ causes found there and the fix that run r11 carries. Run r11 is built by
        its report stops counting) on ``5_2_route.odb`` after the second
        route and the antenna rounds.
      - Serious
-     - Not fixed. The second route in the session does not leave a database
-       that holds the rules when read again, so the repair after routing
-       still has no clean way to be routed. A whole route from the guides
-       after the repair, with every wire removed first, reads no old wire
-       and is the next candidate.
-     - signoff routing check on run r11 (pending row routing)
+     - No repair runs after detailed routing: every fix that the routing
+       session made moved to the global-routing stage (commit fc8944e), and
+       the routing session routes once (commit fc8944e). Run r12 still had
+       2,056 such shapes, so the second route was not the cause. Its first
+       route as the router wrote it passes the routing check; read in a new
+       session, extracted by ``extract_parasitics`` and written again, it
+       shows the same 2,056 shapes, while ``repair_antennas`` in the same
+       test leaves none. OpenRCX rewrites the routed wires and drops the
+       router's minimum-area fixes, and both hooks had extracted before the
+       database was written. The routing hook no longer extracts (commit
+       fc8944e); the flow's finishing stage extracts only after it has
+       written its database and DEF.
+     - signoff routing and drc checks on run r12 (2,056 shapes, from the
+       extraction) and on its first route (none); the next run
    * - DR-39
      - Shift hold at ff misses by 0.023 ns on 9 endpoints, from hclk
        register data (u_ahb.creg_wdata) into clk_core registers (u_ctrl),
        which func mode treats as a crossing held stable by the request and
        acknowledge. Only synchronizer first stages got delay cells.
      - Minor
-     - Not fixed. A delay cell on such data inputs, as on the synchronizers,
-       or a hold repair in a shift-mode session, would serve.
-     - signoff slack on run r11 (hold shift ff)
+     - At global routing, the shift mode's clock (scan_clk, propagated) and
+       case values are applied for a moment, and every register input whose
+       shift hold slack at ss or ff is under a margin (0.1 ns on run r12,
+       0.25 ns since, DR-43) gets a dlygate4sd3_1 if
+       its func setup slack is at least 2 ns; then the func values come back
+       (commit fc8944e). Run r12: 246 inputs, one SRAM address pin left
+       (not a register input, slack positive).
+     - signoff slack on run r12 (hold shift ss, tt, ff)
+   * - DR-40
+     - The SRAM read buffers sit at their dout pins from placement, but the
+       repair at global routing unset their dont_touch so as to buffer their
+       input nets. On IR bank 5 and TTI bank 1, whose met4 dout pins lie
+       about 24 um below their buffers, the global routes of those nets were
+       estimated at up to 160 fF, and the repair put repeaters on them up to
+       156 um away; the pins then drove up to 143.4 fF to the far repeater
+       (run r11; 43 pins on run r10). On run r12's global route, the guide
+       of TTI bank 1's dout1[3] leaves the met4 pin eastward along the
+       macro's north edge, climbs past the macro's east end (x = 738 um)
+       and comes back west to the buffer, about 400 um for a 24 um gap,
+       although no obstruction or supply wire on met1 to met4 lies between
+       the pin and its buffer (a met5 VSS strap crosses at y = 948 to
+       951 um). Why the global router does not go straight up is not found.
+     - Serious
+     - The read buffers and their input nets stay dont_touch through every
+       repair at global routing, and are free only while the antenna repair
+       may hang diodes on them (commit fc8944e). Not fixed by that: on run
+       r12, 51 dout pins of the two banks load up to 173.4 fF at ss, since
+       the routes still take the detour. Open until the cause of the detour
+       is found.
+     - signoff electrical check on run r12 (capacitance, 51 pins)
+   * - DR-41
+     - TNS_END_PERCENT = 20 limits the hold repair too, not only setup: the
+       repair at global routing of run r11 worked on the worst fifth of the
+       failing endpoints, and its first detailed route read 52 hold misses
+       (-0.148 ns at ss) on extracted wires.
+     - Serious
+     - The global-routing stage repairs every failing endpoint with a hold
+       margin (0.1 ns on run r12, 0.25 ns at commit fc8944e, DR-43); the
+       stages before keep 20 and 0.05 ns.
+     - route_figures.txt of run r12 and signoff slack (hold func)
+   * - DR-42
+     - The routing hook's antenna round stopped with ODB-0373, because the
+       SRAM read nets keep the dont_touch that global routing gives them
+       (DR-40) and a diode may not join such a net. The round was taken
+       back whole and 180 nets stayed over the antenna rules (run r12).
+     - Serious
+     - The routing hook frees the read nets before its rounds (commit
+       fc8944e).
+     - signoff antenna check on the next run
+   * - DR-43
+     - Margins at global routing were too small for what extraction takes:
+       run r12 repaired hold to 0.1 ns and shift hold to 0.1 ns on the
+       global-route estimate, and sign-off read -0.021 ns (a core-reset
+       removal), -0.006 ns (a scan input in func) and -0.018 ns (the u_ctrl
+       register window in shift) at ff; slew went from 52 pins estimated to
+       556 extracted, worst 1.287 ns.
+     - Serious
+     - Hold and shift-hold margins of 0.25 ns, slew and load margins of 50%
+       and 20% at global routing (commit fc8944e). A
+       removal check is repaired only if the resizer counts it among the
+       hold endpoints, which is not established.
+     - signoff slack and electrical checks on the next run

@@ -211,3 +211,10 @@ antenna diodes added 21,792 um2 of cells), region boxes as after the tree.
 
 Not run on r11: the function, logic, grid, power, IR, DRC, LVS and rebuilt
 checks, ``make handoff``, and ``make signoff`` as a whole.
+
+Later finding
+-------------
+
+Run r12 showed that the minimum-area shapes come from the parasitic
+extraction in the routing hook, which rewrites the routed wires, and not
+from the second route (``r12_single_route.rst``, design review DR-38).
