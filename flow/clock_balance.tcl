@@ -304,9 +304,12 @@ utl::info FLW 954 "leaf balance added $leaf_pads delay cells"
 # arrives early. Its gate output gets delay cells of about 1.5 ns and clkbuf_4
 # stages until the midpoints of all regions lie within 0.1 ns of the latest
 # one, which is held as the target from the start. A clkbuf_4 stage measured
-# 0.21 to 0.25 ns at ss in run r10, so each round adds the stages that 0.25 ns
-# each leaves short of the target and the next round adds the rest. Sized at
-# 0.2 ns a stage, eight stages overshot the target by about 0.3 ns there.
+# 0.21 to 0.25 ns at ss in run r10, so each round adds the nearest whole
+# number of 0.25 ns stages and the next round adds the rest. Sized at 0.2 ns
+# a stage, eight stages overshot the target by about 0.3 ns there. Run r14's
+# tree gave the intake a whole stage for 0.10 ns and made it the latest
+# region by 0.11 ns (0.3 ns on r12's extracted wires), so a shortfall under
+# half a stage now gets none.
 set_propagated_clock [all_clocks]
 set delay_stages {}
 set target       ""
@@ -333,7 +336,7 @@ for {set round 0} {$round < 6} {incr round} {
     set pin  [$inst findITerm $output]
     lassign [inst_center $inst] x y
     set slow  [expr {max(0, int(floor(($short - 0.2) / 1.5)))}]
-    set fast  [expr {$slow > 0 ? 0 : max(1, int(floor($short / 0.25)))}]
+    set fast  [expr {$slow > 0 ? 0 : int(round($short / 0.25))}]
     set cells [concat [lrepeat $slow sky130_fd_sc_hd__clkdlybuf4s50_2] [lrepeat $fast sky130_fd_sc_hd__clkbuf_4]]
     foreach master $cells {
       set net    [$pin getNet]
