@@ -575,8 +575,29 @@ committed after it and not yet built.
        repair at global routing, and are free only while the antenna repair
        may hang diodes on them (commit fc8944e). Not fixed by that: on run
        r12, 51 dout pins of the two banks load up to 173.4 fF at ss, since
-       the routes still take the detour. Open until the cause of the detour
-       is found.
+       the routes still take the detour.
+       Cause, found by global routes of run r14's placement with the flow's
+       pin access: the SRAM abstract has a met3 obstruction strip 0.14 um
+       high, 0.62 to 0.76 um below its top edge, over 682 of its 683 um.
+       met4 is the top routing layer, so the global router copies met3
+       obstructions onto it, and met2 takes the overlap of met1 and met3.
+       An obstruction that lies inside one gcell also closes the edge to the
+       next gcell, so with the tops 0.8 um above a 6.9 um gcell line every
+       top-edge bank has no vertical capacity out of the gcell row that
+       holds its top edge (0 of 1,500 met2 and 0 of 750 met4 tracks over
+       TTI bank 1). The router adds one track per macro pin on the edge
+       above the pin's gcell, which it picks from the pin's access points.
+       For the banks with tops at y = 946.1 um (TTI bank 1, IR bank 5) an
+       access point lies 0.90 um below the top, under the gcell line, so
+       the added track lands inside the macro and the nets run along the
+       macro's edge; the other banks' pins get the track they need. The
+       global router's grid origin does not move its gcells, only the
+       guides it writes. With the tops 0.7 um above the line, the strip
+       straddles it and the edge keeps 1,182 of 1,500 met2 and 613 of 750
+       met4 tracks: the read nets of both banks route straight (longest
+       guide span 55 um against 393 um). The snapping is changed after run
+       r14 and needs a rebuild from the floorplan; run r14 carries the
+       detour.
      - signoff electrical check on run r12 (capacitance, 51 pins)
    * - DR-41
      - TNS_END_PERCENT = 20 limits the hold repair too, not only setup: the
@@ -610,3 +631,17 @@ committed after it and not yet built.
        removal check is repaired only if the resizer counts it among the
        hold endpoints, which is not established.
      - signoff slack and electrical checks on the next run
+   * - DR-44
+     - The regional balance gave every region more than 0.1 ns short of its
+       target at least one clkbuf_4 stage of about 0.22 ns. On run r14's
+       first tree the intake was 0.100 ns short, took a whole stage and
+       became the latest region by 0.11 ns (skew 0.417 ns at ss with
+       placement parasitics). Run r12's tree came from the same rule and
+       read 0.738 ns at ss on extracted wires, the intake latest.
+     - Serious
+     - Each round adds the nearest whole number of 0.25 ns stages, so a
+       shortfall under 0.125 ns gets none (commit 2236bc7). The tree built
+       by it reads 0.306 ns at ss and 0.215 ns at ff with placement
+       parasitics.
+     - make clock-check on run r14's tree and, with the sign-off SPEF, in
+       make signoff on run r14

@@ -8,11 +8,11 @@ hsdsch_harq,die_area_um2,9.81563e+06
 hsdsch_harq,drain_excess_cycles,-89.6667
 hsdsch_harq,excepted_endpoints,1531
 hsdsch_harq,exceptions,16
-hsdsch_harq,hold_slack_ns,-0.020584
+hsdsch_harq,hold_slack_ns,0.096278
 hsdsch_harq,max_delays_ns,37.666
 hsdsch_harq,period_ns,13.333
 hsdsch_harq,power_mw,82.4129
-hsdsch_harq,setup_slack_ns,1.10217
+hsdsch_harq,setup_slack_ns,1.21855
 hsdsch_harq,synth_cells,67044
 hsdsch_harq,timed_endpoints,45529
 hsdsch_harq,wire_length_um,4.88123e+06
