@@ -1115,8 +1115,10 @@ of its own (section 7.5).
 
 Slots are 67 um apart before snapping, so that every channel between macros
 is at least 60 um wide after it. Snapping puts each macro's left edge on the
-site grid and its top edge 0.8 um above a multiple of 6.9 um, which keeps the
-met5 straps and the row ends clear of the macro pins.
+site grid and its top edge 0.7 um above a multiple of 6.9 um, which keeps the
+met5 straps and the row ends clear of the macro pins and puts the SRAM
+abstract's met3 obstruction strip below the top edge across a global-route
+gcell line (design review, DR-40).
 
 Every macro is fixed and keeps a halo of 20 um on all sides, because the
 SRAMs have pins on all four edges. The halo is an empty exclusive region for

@@ -107,14 +107,19 @@ if {$::env(HARQ_IR_PLAN) eq "inward"} {
 # Snapping
 # ----------------------------------------------------------------------------
 
-# Columns on the site grid. Top edges 0.8 um above a multiple of 6.9 um,
-# which keeps the met5 straps and row ends clear of the macro pins.
+# Columns on the site grid. Top edges 0.7 um above a multiple of 6.9 um,
+# which keeps the met5 straps and row ends clear of the macro pins. The
+# SRAM abstract's met3 obstruction strip, 0.62 to 0.76 um below the top
+# edge, then straddles a global-route gcell line; lying inside one gcell it
+# closes the gcell edge above the read pins on met2 and met4, and with the
+# tops at 0.8 um the read nets of TTI bank 1 and IR bank 5 ran along the
+# macro edge for up to 400 um (design review DR-40).
 proc snap_slot {slot} {
   upvar core core dbu dbu height height
   lassign $slot x y
   set site  [expr {round(0.46 * $dbu)}]
   set pitch [expr {round(6.9 * $dbu)}]
-  set lift  [expr {round(0.8 * $dbu)}]
+  set lift  [expr {round(0.7 * $dbu)}]
   set x     [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
   set top   [expr {(($y + $height - $lift) / $pitch) * $pitch + $lift}]
   return [list $x [expr {$top - $height}]]

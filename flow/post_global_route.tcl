@@ -284,6 +284,36 @@ if {$slew_after_diodes} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 
+# Read nets whose guides reach far from the pin (design review DR-40)
+set read_total   0
+set read_detours 0
+set read_longest 0.0
+foreach net [$block getNets] {
+  if {![string match *_macro_dout*_net [$net getName]]} {
+    continue
+  }
+  incr read_total
+  set boxes [$net getGuides]
+  if {![llength $boxes]} {
+    continue
+  }
+  set first [[lindex $boxes 0] getBox]
+  lassign [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] x0 y0 x1 y1
+  foreach guide $boxes {
+    set box [$guide getBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+  set read_longest [expr {max($read_longest, $span)}]
+  if {$span > 100.0} {
+    incr read_detours
+    utl::warn FLW 963 "[$net getName]: guides span [format %.1f $span] um"
+  }
+}
+
 estimate_parasitics -global_routing
 set summary [open $::env(REPORTS_DIR)/grt_repair.txt w]
 puts $summary "# Written by flow/post_global_route.tcl"
@@ -291,6 +321,7 @@ puts $summary "clock sinks      $clock_sinks registers taken off nets between tr
 puts $summary "synchronizers    $sync_delays first stages given a delay cell"
 puts $summary "shift hold       $shift_delays register inputs given a delay cell, [llength $shift_skipped] left (margin $shift_margin ns)"
 puts $summary "slew after diodes $slew_after_diodes pins before the last design repair"
+puts $summary [format "read nets        %d of %d with guides over 100 um, longest %.1f um" $read_detours $read_total $read_longest]
 foreach scene $::env(CORNERS) {
   foreach delay {max min} check {setup hold} {
     set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1]

@@ -32,7 +32,7 @@ set region_side      1100.0
 set min_channel      60.0
 set halo             20.0
 set strap_pitch      6.9
-set strap_lift       0.8
+set strap_lift       0.7
 set chains_expected  8
 set max_chain        1300
 set tti_orient       MY
