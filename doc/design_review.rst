@@ -596,9 +596,12 @@ committed after it and not yet built.
        straddles it and the edge keeps 1,182 of 1,500 met2 and 613 of 750
        met4 tracks: the read nets of both banks route straight (longest
        guide span 55 um against 393 um). The snapping is changed after run
-       r14 and needs a rebuild from the floorplan; run r14 carries the
-       detour.
-     - signoff electrical check on run r12 (capacitance, 51 pins)
+       r14 (commit e4c0ab4) and needs a rebuild from the floorplan; run r14
+       carries the detour.
+     - signoff electrical check on runs r12 and r14 (capacitance, 51 and 52
+       pins); global routes of r14's placement with the macros moved (run
+       r14 record); the global-routing hook's read-net report on the next
+       rebuild
    * - DR-41
      - TNS_END_PERCENT = 20 limits the hold repair too, not only setup: the
        repair at global routing of run r11 worked on the worst fifth of the
@@ -629,8 +632,11 @@ committed after it and not yet built.
      - Hold and shift-hold margins of 0.25 ns, slew and load margins of 50%
        and 20% at global routing (commit fc8944e). A
        removal check is repaired only if the resizer counts it among the
-       hold endpoints, which is not established.
-     - signoff slack and electrical checks on the next run
+       hold endpoints, which is not established. Run r14: every slack item
+       met (hold +0.101 ns in func and +0.096 ns in shift at ff, removal
+       +0.337 ns); slew 52 pins, all at antenna diodes added by the routing
+       session after this repair.
+     - signoff slack and electrical checks on run r14
    * - DR-44
      - The regional balance gave every region more than 0.1 ns short of its
        target at least one clkbuf_4 stage of about 0.22 ns. On run r14's

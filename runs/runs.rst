@@ -29,6 +29,7 @@ r10b   tree (r10 place)    n/a       n/a       n/a     n/a        n/a    n/a    
 r10c   tree (inward IR)    n/a       n/a       n/a     n/a        n/a    n/a             inward banks: 5.64 ns, not routed
 r11    routed, signoff*    +0.312    0         -0.023  0          2,017  n/a             repair in the routing session
 r12    routed, signoff     +1.102    0         -0.021  0          2,056  n/a             repair at global route; extraction breaks wires
+r14    routed, signoff     +1.219    0         +0.096  0          0      n/a             rebuilt; slack met; SRAM strip closes gcells
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -37,9 +38,14 @@ Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r06_clock_tree_and_global_route.rst``, ``r05_logic_checks.rst``,
 ``r07_routability.rst``, ``r08_clock_trials.rst``, ``r09_base_flow.rst``,
 ``r10_compact_floorplan.rst`` (r10, r10b and r10c),
-``r11_route_session_repair.rst``, ``r12_single_route.rst``. The r11 row gives the ``signoff run
+``r11_route_session_repair.rst``, ``r12_single_route.rst``,
+``r14_rebuild.rst``. The r11 row gives the ``signoff run
 --only`` figures on its final database (setup func ss, hold shift ff, and
 the routing check's rule violations); the whole sign-off has not run on it.
 The r12 row gives the figures of ``make signoff`` (setup func ss, the worst
 hold or removal at ff, and the met3 minimum-area shapes that the routing
 check and the kit's DRC both find).
+The r14 row gives the figures of ``signoff run --only`` on its final
+database (setup func ss, the worst hold at ff over both modes, and the
+routing check's violations); run r13 was started on r12's tree and not
+finished, and decided nothing.

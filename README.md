@@ -10,14 +10,14 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-![Routed layout of run r11, met1 to met5](runs/layout_final.png)
+![Routed layout of run r14, met1 to met5](runs/layout_final.png)
 
-The picture shows the routed block of run r11 (`6_final.gds`, drawn by
+The picture shows the routed block of run r14 (`6_final.gds`, drawn by
 `scripts/gds_picture.py`): the notch at the north east, left empty, the
 three TTI-buffer macros on the south half of the west edge, three IR banks
 on the arm's north edge and below it, four IR banks on the band's south and
 east edges, and the logic in one area between them. `runs/layout_cts.png`
-shows the cells of the same run coloured by unit after the clock tree.
+shows the cells of an earlier tree (run r11) coloured by unit.
 
 ## Status
 
@@ -25,51 +25,68 @@ The design is **not signed off**. The RTL is frozen (specification,
 section 14). Figures below name the run and the commit they come from; run
 records are in `runs/`.
 
-Run r10 (flow of commit `10660ae`) is the last layout on which the whole
-`signoff run` in func and shift at every corner has run, through
-`scripts/signoff_all.sh` on that session's build (not from a clean
-checkout). Its verdict line: "SIGNOFF FAIL hsdsch_harq (not signed off): 22
-passed; failed: rtl, grid, ir, rebuilt; open: antenna, slack, clocks,
-electrical". DRC (3 of 3) and LVS (10 of 10) pass. rtl, grid and ir failed
-only on pending rows left from r09, removed since, and rebuilt because the
-Liberty models were committed after the run started. Its items are in the
-rows below, in `signoff/pending` and in `runs/r10_compact_floorplan.rst`, and
-its figures in `runs/signoff.csv`.
+Release 1.0 is commit `e837b07` (release notes, section 1). It carries run
+r14, built by `make final` in a fresh clone with an empty build folder
+(`runs/r14_rebuild.rst`): synthesis to placement at commit `fc8944e`, the
+tree, global and detailed routing and finishing at `2236bc7`, whose flow
+inputs equal `e837b07`'s. `make signoff` ran at
+`e837b07` in that clone, found every flow stage current by its content stamp
+(it rewrote only the final report and the GDS merge), reused the stamped
+hand-off views and took 55 minutes. Its verdict line:
 
-Run r11 was built by `make final` in a fresh clone with an empty build
-folder (`runs/r11_route_session_repair.rst`; the commits that built each
-stage are named there). It carries the fixes that the
-reading of r10's sign-off found (design review, cases DR-31 to DR-37): the
-hresetn bound into the core's synchronizer, a buffer at every scan port,
-regional balance stages sized from their measured delay, and the repair
-after detailed routing moved into the routing session, with delay cells at
-the synchronizer first stages for shift hold. The routed-database ECO in a
-new session was removed, because the router cannot read back some of its own
-wires there (DRT-1010). Run r11 was routed with no router violation, and its
-repair in the routing session took 191 cells and three antenna rounds
-(`flow/post_detail_route.tcl` report). On its final database, `signoff run
---only slack,clocks,electrical,antenna,constrained,exceptions,routing,placement,parasitics`
-(in the build clone at commit `59acfe2`) gave: every setup item met (func
-ss +0.312 ns), every func hold item met (ss +0.213, ff +0.037 ns), shift
-hold at ff -0.023 ns on 9 endpoints (hclk register data into clk_core
-registers), clocks, antenna, placement, parasitics, constrained and
-exceptions passing (clocks and antenna failing only on their r10 pending
-rows, removed since), routing failing, and electrical open on 134 slew pins (antenna diodes,
-worst 1.288 ns) and 30 SRAM read-data pins of IR bank 5 and TTI bank 1 (up to 143.4 fF).
-The routing check fails on r11 with 2,016 met3 minimum-area violations and
-one met1 NS_Metal violation that the router's own last pass did not report
-(r10 had none). The router's checker, read in a new session, finds 36
-violations on r11's first route and over 30,000 after the session's second
-route and antenna rounds, so the second route in the session leaves a
-layout that does not hold the rules (design review DR-38): r11's final
-database is not a clean layout, and the repair after routing still has no
-clean way to be routed. The rest of the sign-off (function, logic, grid, power, IR, DRC,
-LVS, rebuilt) has not run on r11, and no `make signoff` from a clean
-checkout has run.
+"SIGNOFF FAIL hsdsch_harq (not signed off): 29 passed; failed: record;
+open: electrical; not applicable: frozen, levels, faults"
 
-CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at `8736fb7`,
-run with `NUM_CORES=3` beside the build: "ci: 6 passed, 0 failed" (41
-minutes).
+The record check failed on the cell area alone: `runs/signoff.csv` held run
+r10's 675,195 um2 against r14's 738,746 um2, because the release's figures
+were recorded from a `--only` run that measures no area; r14's placement
+figures were recorded in a later commit. Own checks: `make xcheck` and
+`make scan-shift` pass; `make clock-check` (sign-off SPEF) misses only
+insertion at ss (4.932 ns); `make check-floorplan` misses utilization on the
+final database (46.090%) and three region boxes. Every timing item, DRC,
+LVS (10 of 10), routing rules, antennas, IR drop (3.64 mV, 0.20%), grid,
+power (82.95 mW on the workload), crossings, equivalence, gate-level bench,
+clocks, timing constraints and the rebuilt timing models pass
+(`runs/r14_rebuild.rst`).
+
+Before `make signoff`, `signoff run --only` on r14's final database gave:
+every setup, recovery, hold and removal item met in func and shift at ss,
+tt and ff (worst setup +1.219 ns at ss, worst hold +0.096 ns in shift at
+ff); antennas, routing rules and clocks pass; electrical open on 52 slew
+pins (worst 1.072 ns at antenna diodes) and 52 SRAM read-data pins (worst
+166.8 fF). Own checks on the same database: the clock check misses only
+insertion at ss (4.932 ns; skew 0.533 ns at ss and 0.168 ns at ff, trunk
+0.232 ns, clock-pin slew 134 ps at tt, with the extracted SPEF of `make
+handoff`); the floorplan check misses utilization on the final database
+(46.090%; 45.027% after the tree) and three region boxes.
+
+Open items and their causes:
+
+* 52 SRAM read-data pins of TTI bank 1 and IR bank 5 load up to 166.8 fF
+  against 27.56 fF. A met3 obstruction strip of the SRAM abstract lies inside
+  one 6.9 um gcell at the macros' top edge, which closes the gcell edge
+  above it on met2 and met4; the pins of the banks with tops at y = 946.1 um
+  get their one added track on the wrong gcell edge, and their read nets run
+  along the macro edge (design review DR-40). Snapping the tops 0.7 um above
+  a gcell line removes it in global routing on r14's placement; the change
+  needs a rebuild from the floorplan and is not built.
+* 52 pins over the 1 ns slew limit at ss, all on nets that the routing
+  session's antenna rounds gave diodes after the last repair (worst 1.072
+  ns). No repair can run after detailed routing (DR-33, DR-38).
+* clk_core insertion at ss is 4.932 ns against 3.5 ns, after the attempts
+  listed in the pending row.
+* Utilization on the final database is 46.090% (45.027% after the tree):
+  1,963 shift-hold delay cells, repair and antenna diodes come after it.
+* The intake, readout and combine flops span 1.5 to 2.2 mm against the
+  1.1 mm box, because each region's SRAM-side registers follow its macros.
+* The notch pins wait for the turbo decoder's owner.
+
+The release run (`signoff run --release`, on r14 at `e837b07`) was killed
+by the kernel for lack of memory when first started beside `make signoff`,
+and was started again alone; its outcome is in the release notes, section
+6. CI (`bash .ci/run`) passed in fresh clones with an empty HOME at
+`e837b07` and at `e4c0ab4`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed"
+(26 minutes each).
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -77,47 +94,51 @@ minutes).
 | Drain of a 7,298-bit block | 7,400/3 + 100 = 2,566 cycles | 2,477 | bench workload, `0a8edd7` | met on RTL |
 | First triple after the first TTI-buffer read | 12 cycles | 10 (largest of the runs) | bench, `0a8edd7` | met on RTL |
 | Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 26 of 30 / 14 of 20 | 12 of 12; 97.95% lines, 97.29% branches; 27 of 30 / 18 of 20 | signoff function checks in CI, `f42ea7b` | met |
-| Cells after synthesis | planned about 67,000, ceiling 70,000 | 67,054 | r10 | within ceiling |
-| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` on r10 `4_cts` | met |
-| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 45.03% after the tree (cells 0.731 mm2, macros 2.845 mm2, L core 7.944 mm2); r10: 45.047% | `make check-floorplan` on r11 `4_cts` (clone at `ffab4db`) | met after the tree |
-| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.29 x 0.78 mm; intake 0.32 x 1.51, readout 1.12 x 1.75, combine 1.79 x 2.17 mm | `make check-floorplan` on r11 `4_cts` | missed for the three regions that own SRAMs |
-| clk_core insertion at ss | 3.5 ns | 5.263 ns (placement parasitics); r10 5.381 ns, other trees 5.954, 6.430 and 5.639 ns | `make clock-check` on r11 `4_cts` | missed |
-| clk_core skew at ss / ff | 0.6 ns | 0.417 / 0.165 ns | `make clock-check` on r11 `4_cts` | met before routing |
-| Trunk arrivals at the four gates, ss | within 0.3 ns | 0.159 ns | `make clock-check` on r11 `4_cts` | met before routing |
-| Clock-pin slew at tt | 150 ps | 130 ps over 7,682 sinks | `make clock-check` on r11 `4_cts` | met before routing |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` on r11 `4_cts` | met |
-| Gate enables, setup / hold at ss | no violation, no exception | worst +7.382 / +4.256 ns | `make clock-check` on r11 `4_cts` | met |
-| Setup, every mode and corner, extracted | no violation | func +0.312 / +2.577 / +3.590 ns at ss / tt / ff; shift +17.6 ns or more (r10: -0.481 ns at hresetn) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
-| Hold, func, ss / tt / ff, extracted | no violation | +0.213 / +0.070 / +0.037 ns (r10: -0.059 / -0.048 / -0.042 ns) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
-| Hold, shift, ss / tt / ff, extracted | no violation | +0.121 / +0.011 / -0.023 ns (9 endpoints at ff, hclk data into clk_core registers; r10: -0.303 / -0.176 / -0.140 ns) | `signoff run --only` on r11 | open at ff |
-| Slew and capacitance | 1 ns; pin limits | 134 pins over 1 ns at ss (antenna diodes, worst 1.288 ns); 30 SRAM dout pins of IR bank 5 and TTI bank 1 up to 143.4 fF against 27.56 fF (r10: 587 and 43) | `signoff run --only` on r11 | open |
-| Antennas | none | none (r10: 164 nets) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
-| Clock-pin slew at tt, port skew | 150 ps; sign-off's port-skew bound | pass (r10: 234 ps on one clk_dmd pin) | `signoff run --only` on r11 | met, on a layout that fails the routing check |
-| Routing rules (technology LEF) | no violation | 2,016 met3 minimum-area and 1 met1 NS_Metal violations (r10: none) | `signoff run --only` on r11 | open (DR-38) |
-| Grid, IR drop, RTL against the netlist, routing, placement, macros, crossings, equivalence, structure, gate-level bench, power, timing constraints | pass | pass | signoff on r10 | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; open: antenna, electrical, slack, clocks; failed: rtl, grid, ir (stale r09 pending rows, since removed) and rebuilt (models committed after the run started); DRC 3/3, LVS 10/10 pass; power 82.41 mW on the workload | signoff on r10, flow of `10660ae` | open |
+| Cells after synthesis | planned about 67,000, ceiling 70,000 | 67,044 | signoff record, r14 | within ceiling |
+| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` on r14 `6_final` | met |
+| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 45.027% after the tree; 46.090% on the final database | `make check-floorplan` on r14 `4_cts` and `6_final` | met after the tree, missed on the final database |
+| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.29 x 0.78 mm; intake 0.32 x 1.51, readout 1.12 x 1.75, combine 1.79 x 2.17 mm | `make check-floorplan` on r14 `6_final` | missed for the three regions that own SRAMs |
+| clk_core insertion at ss / ff | 3.5 ns | 4.932 / 1.763 ns (sign-off SPEF); 5.153 ns with placement parasitics | `make clock-check` in `make signoff`, r14; on r14 `4_cts` | missed at ss |
+| clk_core skew at ss / ff | 0.6 ns | 0.532 / 0.169 ns (sign-off SPEF); 0.306 / 0.215 ns with placement parasitics | `make clock-check` in `make signoff`, r14 | met |
+| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.232 / 0.074 ns | `make clock-check` in `make signoff`, r14 | met |
+| Clock-pin slew at tt | 150 ps | 134 ps over 7,682 sinks | `make clock-check` in `make signoff`, r14 | met |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r14 | met |
+| Gate enables, setup / hold at ss | no violation, no exception | worst +7.602 / +3.772 ns | `make clock-check` in `make signoff`, r14 | met |
+| Setup and recovery, every mode and corner | no violation | func +1.219 / +3.597 / +4.167 ns at ss / tt / ff; shift +19.9 ns or more | `make signoff`, r14, `e837b07` | met |
+| Hold and removal, func, ss / tt / ff | no violation | hold +0.484 / +0.213 / +0.101 ns; removal +1.089 / +0.515 / +0.337 ns | `make signoff`, r14, `e837b07` | met |
+| Hold, shift, ss / tt / ff | no violation | +0.484 / +0.186 / +0.096 ns | `make signoff`, r14, `e837b07` | met |
+| Slew and capacitance | 1 ns; pin limits | 52 pins over 1 ns at ss (worst 1.072 ns, antenna diodes); 52 SRAM read pins of TTI bank 1 and IR bank 5 up to 166.8 fF against 27.56 fF | `make signoff`, r14, `e837b07` | open (DR-40) |
+| Antennas | none | none | `make signoff`, r14, `e837b07` | met |
+| Routing rules | no violation | none | `make signoff`, r14, `e837b07` | met |
+| DRC and LVS | no violation; match | no violation; 10 of 10 | `make signoff`, r14, `e837b07` | met |
+| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.64 mV (0.20%), power 82.95 mW on the workload | `make signoff`, r14, `e837b07` | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed: record; open: electrical | `make signoff`, r14, `e837b07` | open |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
 
 Known weaknesses:
 
-* The clk_core insertion misses 3.5 ns at ss by about 1.8 ns (5.263 ns on
-  run r11's tree, placement parasitics). Balance cells make up much of each
+* The clk_core insertion misses 3.5 ns at ss by about 1.4 ns (4.932 ns on
+  run r14's final database, extracted). Balance cells make up much of each
   latest path, and the combine region's spines to IR clock pins 1.4 to 3.0
   mm from its root set the target that the rest are padded to.
 * The read-data and write-side registers beside each SRAM belong to the
   region that owns it, so the intake, readout and combine flops span 1.5 to
   2.2 mm and miss the 1.1 mm box.
-* The router cannot read back some of its own wires in a new session
-  (DRT-1010 on paths that turn into a point with an extension), so no
-  repair can be routed on a saved routed database; the repair after routing
-  runs inside the routing session. Its first attempt on run r11 stopped in
-  the incremental global route with GRT-0029 on a buffer's output pin,
-  whose cause is not found; the hook now reports such a cell and routes
-  globally in whole instead. Its second route in the session leaves a
-  layout that breaks the rules when read again (design review DR-38).
-* Shift-mode hold at the synchronizers is met by construction (a delay cell
-  on each first stage's input), not by a hold repair in shift mode, because
-  one OpenROAD session holds one mode only.
+* No repair runs after detailed routing. The router cannot read back some
+  of its own wires in a new session (DRT-1010 on paths that turn into a
+  point with an extension), so no repair can be routed on a saved routed
+  database, and every fix is made at global routing on estimated
+  parasitics with margins (design review DR-43 gives the margins' basis).
+  The antenna diodes of the routing session load nets after that repair.
+* OpenRCX's `extract_parasitics` rewrites the routed wires and drops the
+  router's minimum-area fixes, so no flow session may write a database
+  after extracting it (DR-38).
+* Shift-mode hold is met by delay cells that the global-routing stage
+  places on register inputs whose shift hold slack is under 0.25 ns (1,963
+  on r14), found with the shift mode's clock and case values applied for a
+  moment, not by a hold repair in a shift-mode session.
+* The SRAM abstract's met3 strip at the top edge closes the global router's
+  gcell edge above every top-edge bank; the fix (DR-40) is not built.
 * Icarus Verilog 13 cannot compile several units as written, so the
   four-state simulation runs the RTL as Yosys elaborates it.
 * Mutant survivors: 27 of 30 mutants over all modules and 18 of 20 in
@@ -147,7 +168,7 @@ macros in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan and placement (`make synth`, `make floorplan`, `make place`) |
-| `make cts`, `make global-route`, `make route`, `make final` | clock trunk and trees, global and detailed routing (with the repair on extracted parasitics, a second route and antenna rounds in the same session, `flow/post_detail_route.tcl`), and the final database with its GDS |
+| `make cts`, `make global-route`, `make route`, `make final` | clock trunk and trees; global routing with the last repair, on global-route parasitics with margins (`flow/post_global_route.tcl`); one detailed route with antenna rounds in the same session (`flow/post_detail_route.tcl`); and the final database with its GDS |
 | `make signoff` | rebuilds to GDS, builds the hand-off views, runs the whole `signoff run` and the own checks below on the final database, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
 | `make handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built, from the final database |
 | `make bench` | the twelve bench runs on the RTL through `signoff run --only lock,design,bench` |
