@@ -2,7 +2,7 @@ name,figure,value
 hsdsch_harq,bench_drain_cycles,2477
 hsdsch_harq,bench_first_triple_cycles,9
 hsdsch_harq,bench_lanes,3
-hsdsch_harq,cell_area_um2,675195
+hsdsch_harq,cell_area_um2,738746
 hsdsch_harq,core_area_um2,9.68253e+06
 hsdsch_harq,die_area_um2,9.81563e+06
 hsdsch_harq,drain_excess_cycles,-89.6667
