@@ -273,8 +273,15 @@ the same time as ``make signoff``, in a clone at ``e837b07`` on a copy of
 run r14's build folder. The machine ran out of memory after 524 s, with two
 sign-off runs of about 12 GB each beside a DRC and CI, and the kernel killed
 it (exit 137) after nine checks had passed. It was started once more after
-``make signoff`` had finished; it had not ended when these notes were
-written, and its verdict is not recorded here.
+``make signoff`` had finished, and took 42 minutes. Under the release bars
+an item on the pending list fails as well, so electrical fails with record:
+
+::
+
+   SIGNOFF FAIL hsdsch_harq (not signed off): 29 passed; failed:
+   electrical, record; not applicable: frozen, levels, faults
+
+The record check failed there on the cell area, as in ``make signoff``.
 
 ==============================
 7 Continuous Integration

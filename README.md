@@ -83,8 +83,9 @@ Open items and their causes:
 
 The release run (`signoff run --release`, on r14 at `e837b07`) was killed
 by the kernel for lack of memory when first started beside `make signoff`,
-and was started again alone; its outcome is in the release notes, section
-6. CI (`bash .ci/run`) passed in fresh clones with an empty HOME at
+and was started again after it: "SIGNOFF FAIL hsdsch_harq (not signed off):
+29 passed; failed: electrical, record; not applicable: frozen, levels,
+faults" (42 minutes). CI (`bash .ci/run`) passed in fresh clones with an empty HOME at
 `e837b07` and at `e4c0ab4`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed"
 (26 minutes each).
 
