@@ -81,14 +81,23 @@ foreach {branch name input output} $branches {
 # Test mux at the clock pin
 # ----------------------------------------------------------------------------
 
-# Placement pulls the mux toward its loads, and the port's driver then sees
-# the whole way there, so the mux goes to the pin
-set port_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
-set port_box [$port_pin getBBox]
-place_near $root [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
-  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-utl::info FLW 935 [format "clk_core mux placed at %.1f %.1f" \
-  [expr {[lindex [inst_center $root] 0] / double($dbu)}] [expr {[lindex [inst_center $root] 1] / double($dbu)}]]
+# Placement pulls a mux toward its loads, and the port's driver then sees
+# the whole way there, so each mux goes to its pin. In run r14 the clk_dmd
+# mux stood 1.36 mm from its pin, and the port net, unbuffered as a clock
+# net and with 52 antenna diodes on it, reached 1.072 ns of slew at ss.
+foreach {port mux} {
+  clk_core u_clocks.u_mux_core.u_cell
+  clk_dmd  u_clocks.u_mux_dmd.u_cell
+  hclk     u_clocks.u_mux_hclk.u_cell
+} {
+  set inst     [$block findInst $mux]
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  place_near $inst [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  lassign [inst_center $inst] x y
+  utl::info FLW 935 [format "%-8s mux placed at %.1f %.1f" $port \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Trunk buffers
