@@ -713,9 +713,10 @@ to at most 4.65 ns, which still leaves 13.333 - 0.400 - 4.65 = 8.3 ns.
 The trunk and the clk_core trees are built on the placed database by the
 flow's own clock hooks, in the steps below.
 
-#. The test mux is placed at the clk_core pin, and each gate and the
+#. Each test mux is placed at its clock pin, and each gate and the
    free-branch buffer in the row position nearest the centroid of its own
-   sinks.
+   sinks. The clk_dmd and hclk trees then start at the mux, so that no port
+   net runs unbuffered into the block.
 #. Each branch gets a chain of ``clkbuf_16`` buffers from beside the test mux
    to its gate, laid along an L whose corner is chosen to cross the fewest
    macros. Every branch has the same number of buffers, one per 3,400 um of

@@ -6,6 +6,7 @@
 source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set branches {
   intake  u_clocks.u_gate_intake.u_cell  CLK GCLK
@@ -14,6 +15,52 @@ set branches {
   output  u_clocks.u_gate_output.u_cell  CLK GCLK
   free    u_clocks.u_buf_free.u_cell     A   X
 }
+
+# ----------------------------------------------------------------------------
+# Port legs of clk_dmd and hclk
+# ----------------------------------------------------------------------------
+
+# The muxes stand at their pins, and the tree builder puts its root buffer
+# among the sinks, up to 1.4 mm away. The mux alone gave 1.36 ns of slew at
+# ss at the clk_dmd root buffer in a trial on run r15's placement. A chain
+# of clkbuf_16 repeaters, the first beside the mux and one per 800 um after
+# it, drives that wire.
+set leg_repeater 0
+foreach mux {u_clocks.u_mux_dmd.u_cell u_clocks.u_mux_hclk.u_cell} {
+  set inst [$block findInst $mux]
+  set feed [[$inst findITerm X] getNet]
+  lassign [inst_center $inst] start_x start_y
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] end_x end_y
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    if {$length <= 300 * $dbu} {
+      continue
+    }
+    set stages [expr {int(ceil($length / (800.0 * $dbu)))}]
+    set path   [clear_path $start_x $start_y $end_x $end_y]
+    set net    $feed
+    $iterm disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      lassign [point_on_path $path [expr {$stage * $length / $stages}]] x y
+      set repeater [new_buffer sky130_fd_sc_hd__clkbuf_16 clock_port_leg_$leg_repeater]
+      place_near $repeater $x $y
+      [$repeater findITerm A] connect $net
+      set net [odb::dbNet_create $block clock_port_leg_${leg_repeater}_net]
+      $net setSigType CLOCK
+      [$repeater findITerm X] connect $net
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr leg_repeater
+    }
+    $iterm connect $net
+    utl::info FLW 964 [format "%s drives %s over %.0f um through %d repeaters" \
+      $mux [iterm_name $iterm] [expr {$length / double($dbu)}] $stages]
+  }
+}
+connect_supplies
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register trees
@@ -26,7 +73,6 @@ set branches {
 # neither the root net nor a level net of a flop subtree
 # is stretched to a macro (pins that shared a flop leaf were driven over up
 # to 1 mm of leaf wire in run r09).
-set dbu         [$block getDbUnitsPerMicron]
 set sram_leaves 0
 set spine_count 0
 foreach {branch name input output} $branches {

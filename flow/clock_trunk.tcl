@@ -85,6 +85,9 @@ foreach {branch name input output} $branches {
 # the whole way there, so each mux goes to its pin. In run r14 the clk_dmd
 # mux stood 1.36 mm from its pin, and the port net, unbuffered as a clock
 # net and with 52 antenna diodes on it, reached 1.072 ns of slew at ss.
+# The tree builder moves the driver of a net that it is given to the root
+# of its tree (run r15: the clk_dmd mux from its pin to 650, 1227 um), so
+# the muxes are fixed.
 foreach {port mux} {
   clk_core u_clocks.u_mux_core.u_cell
   clk_dmd  u_clocks.u_mux_dmd.u_cell
@@ -94,6 +97,7 @@ foreach {port mux} {
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   place_near $inst [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  $inst setPlacementStatus FIRM
   lassign [inst_center $inst] x y
   utl::info FLW 935 [format "%-8s mux placed at %.1f %.1f" $port \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
