@@ -434,7 +434,8 @@ routed-database ECO on it were read path by path. The cases below are the
 causes found there and the fix that run r11 carries. Cases DR-38 to DR-41
 come from run r11's routing log and its sign-off checks, with the fix that
 run r12 carries; DR-42 and DR-43 come from run r12's sign-off, with fixes
-committed after it and not yet built.
+committed after it. DR-44 comes from run r14's tree, DR-45 from run r14's
+sign-off and DR-46 from run r15's global routing.
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +597,10 @@ committed after it and not yet built.
        straddles it and the edge keeps 1,182 of 1,500 met2 and 613 of 750
        met4 tracks: the read nets of both banks route straight (longest
        guide span 55 um against 393 um). The snapping is changed after run
-       r14 (commit e4c0ab4) and needs a rebuild from the floorplan; run r14
-       carries the detour.
+       r14 (commit e4c0ab4); run r14 carries the detour. On the rebuild
+       from the floorplan (run r15, global routing shared by run r16's
+       placement), the global-routing hook reads 0 of 402 read nets with
+       guides over 100 um, the longest 55.2 um.
      - signoff electrical check on runs r12 and r14 (capacitance, 51 and 52
        pins); global routes of r14's placement with the macros moved (run
        r14 record); the global-routing hook's read-net report on the next
@@ -651,3 +654,27 @@ committed after it and not yet built.
        parasitics.
      - make clock-check on run r14's tree and, with the sign-off SPEF, in
        make signoff on run r14
+   * - DR-45
+     - The clk_dmd test mux stood where placement pulled it, 1.36 mm from
+       the clk_dmd pin. The port net ahead of it is a clock net, which no
+       repair buffers, and the antenna repair hung 52 diodes on it. All 52
+       slew pins over the 1 ns limit at ss in run r14's sign-off are on
+       that net (1.072 ns).
+     - Serious
+     - The clk_dmd and hclk muxes are placed at their pins like clk_core's
+       (commit 09ee7da), and fixed there (DR-46).
+     - signoff electrical check on run r16
+   * - DR-46
+     - The tree builder moves the driver of each net that it is given to
+       the root of its tree. In run r15 it took the clk_dmd mux from its
+       pin back to (753, 1227) um and the hclk mux 0.5 mm away, and global
+       routing again counted 54 slew pins on the clk_dmd port net (1.56 ns
+       with placement parasitics). Held at the pin, the mux drove the 1.4
+       mm wire to the builder's root buffer with 1.36 ns of slew at ss
+       (trial on run r15's placement).
+     - Serious
+     - The muxes are fixed before the tree builder runs, and a chain of
+       clkbuf_16 repeaters, one per 800 um from beside the mux, drives the
+       wire to each root buffer (commit e2d0cd4): 0.27 ns at the clk_dmd
+       root buffer in the same trial.
+     - signoff electrical check on run r16

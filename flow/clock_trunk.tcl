@@ -87,7 +87,7 @@ foreach {branch name input output} $branches {
 # net and with 52 antenna diodes on it, reached 1.072 ns of slew at ss.
 # The tree builder moves the driver of a net that it is given to the root
 # of its tree (run r15: the clk_dmd mux from its pin to 650, 1227 um), so
-# the muxes are fixed.
+# the muxes are held with the gates below.
 foreach {port mux} {
   clk_core u_clocks.u_mux_core.u_cell
   clk_dmd  u_clocks.u_mux_dmd.u_cell
@@ -97,7 +97,6 @@ foreach {port mux} {
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   place_near $inst [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  $inst setPlacementStatus FIRM
   lassign [inst_center $inst] x y
   utl::info FLW 935 [format "%-8s mux placed at %.1f %.1f" $port \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -146,12 +145,15 @@ foreach {branch name input output} $branches {
   utl::info FLW 933 [format "%-8s trunk %7.1f um, %d buffers" $branch [expr {$length / double($dbu)}] $count]
 }
 
-# Gates and chains are legalised once and then held, so that the balance
-# below and the tree builder see them where they stay.
+# Gates, muxes and chains are legalised once and then held, so that the
+# balance below and the tree builder see them where they stay.
 connect_supplies
 detailed_placement
 foreach {branch name input output} $branches {
   [$block findInst $name] setPlacementStatus FIRM
+}
+foreach mux {u_mux_core u_mux_dmd u_mux_hclk} {
+  [$block findInst u_clocks.$mux.u_cell] setPlacementStatus FIRM
 }
 foreach buffer $trunk_buffers {
   $buffer setPlacementStatus FIRM
