@@ -600,7 +600,8 @@ sign-off and DR-46 from run r15's global routing.
        r14 (commit e4c0ab4); run r14 carries the detour. On the rebuild
        from the floorplan (run r15, global routing shared by run r16's
        placement), the global-routing hook reads 0 of 402 read nets with
-       guides over 100 um, the longest 55.2 um.
+       guides over 100 um, the longest 55.2 um, and make signoff on run
+       r16 finds no SRAM read pin over its load limit (9.3 fF at most).
      - signoff electrical check on runs r12 and r14 (capacitance, 51 and 52
        pins); global routes of r14's placement with the macros moved (run
        r14 record); the global-routing hook's read-net report on the next
@@ -662,8 +663,9 @@ sign-off and DR-46 from run r15's global routing.
        that net (1.072 ns).
      - Serious
      - The clk_dmd and hclk muxes are placed at their pins like clk_core's
-       (commit 09ee7da), and fixed there (DR-46).
-     - signoff electrical check on run r16
+       (commit 09ee7da), and held there (DR-46). Run r16: no pin over the
+       slew limit (worst 0.763 ns at ss), 0.004 pF at the clk_dmd pin.
+     - signoff electrical check in make signoff on run r16
    * - DR-46
      - The tree builder moves the driver of each net that it is given to
        the root of its tree. In run r15 it took the clk_dmd mux from its
@@ -675,6 +677,8 @@ sign-off and DR-46 from run r15's global routing.
      - Serious
      - The muxes are fixed before the tree builder runs, and a chain of
        clkbuf_16 repeaters, one per 800 um from beside the mux, drives the
-       wire to each root buffer (commit e2d0cd4): 0.27 ns at the clk_dmd
-       root buffer in the same trial.
-     - signoff electrical check on run r16
+       wire to each root buffer (commits e2d0cd4 and da8c721): 0.27 ns at
+       the clk_dmd root buffer in the same trial. Run r16's global-routing
+       hook counted no slew violation, against 54 on run r15.
+     - global-routing report of runs r15 and r16; signoff electrical check
+       in make signoff on run r16

@@ -30,6 +30,8 @@ r10c   tree (inward IR)    n/a       n/a       n/a     n/a        n/a    n/a    
 r11    routed, signoff*    +0.312    0         -0.023  0          2,017  n/a             repair in the routing session
 r12    routed, signoff     +1.102    0         -0.021  0          2,056  n/a             repair at global route; extraction breaks wires
 r14    routed, signoff     +1.219    0         +0.096  0          0      n/a             rebuilt; slack met; SRAM strip closes gcells
+r15    routed, --only      +1.164    0         +0.092  0          0      n/a             read nets straight; tree builder moves muxes
+r16    routed, signoff     +1.164    0         +0.064  0          0      n/a             muxes held at pins; electrical met
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -39,7 +41,7 @@ Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r07_routability.rst``, ``r08_clock_trials.rst``, ``r09_base_flow.rst``,
 ``r10_compact_floorplan.rst`` (r10, r10b and r10c),
 ``r11_route_session_repair.rst``, ``r12_single_route.rst``,
-``r14_rebuild.rst``. The r11 row gives the ``signoff run
+``r14_rebuild.rst``, ``r16_port_clocks.rst`` (r15 and r16). The r11 row gives the ``signoff run
 --only`` figures on its final database (setup func ss, hold shift ff, and
 the routing check's rule violations); the whole sign-off has not run on it.
 The r12 row gives the figures of ``make signoff`` (setup func ss, the worst
@@ -49,3 +51,6 @@ The r14 row gives the figures of ``signoff run --only`` on its final
 database (setup func ss, the worst hold at ff over both modes, and the
 routing check's violations); run r13 was started on r12's tree and not
 finished, and decided nothing.
+The r15 row gives the figures of ``signoff run --only slack`` and ``--only
+electrical,antenna,routing`` on its final database; the r16 row those of
+``make signoff``.

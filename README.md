@@ -10,9 +10,9 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-![Routed layout of run r14, met1 to met5](runs/layout_final.png)
+![Routed layout of run r16, met1 to met5](runs/layout_final.png)
 
-The picture shows the routed block of run r14 (`6_final.gds`, drawn by
+The picture shows the routed block of run r16 (`6_final.gds`, drawn by
 `scripts/gds_picture.py`): the notch at the north east, left empty, the
 three TTI-buffer macros on the south half of the west edge, three IR banks
 on the arm's north edge and below it, four IR banks on the band's south and
@@ -21,125 +21,119 @@ shows the cells of an earlier tree (run r11) coloured by unit.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (specification,
-section 14). Figures below name the run and the commit they come from; run
-records are in `runs/`.
+Release 1.1 is commit `691549a` (release notes, section 1). Its release
+run, `signoff run --release` on run r16's final database, gives:
 
-Release 1.0 is commit `e837b07` (release notes, section 1). It carries run
-r14, built by `make final` in a fresh clone with an empty build folder
-(`runs/r14_rebuild.rst`): synthesis to placement at commit `fc8944e`, the
-tree, global and detailed routing and finishing at `2236bc7`, whose flow
-inputs equal `e837b07`'s. `make signoff` ran at
-`e837b07` in that clone, found every flow stage current by its content stamp
-(it rewrote only the final report and the GDS merge), reused the stamped
-hand-off views and took 55 minutes. Its verdict line:
+"SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels,
+faults"
 
-"SIGNOFF FAIL hsdsch_harq (not signed off): 29 passed; failed: record;
-open: electrical; not applicable: frozen, levels, faults"
+(32 minutes). Every check of the sign-off command passes in func and shift
+at ss, tt and ff. The project's own checks still miss three targets of the
+specification: clk_core insertion at ss, utilization on the final database
+and three region boxes. `make signoff`, which requires those checks as
+well, therefore does not pass, and the three stand in `signoff/pending`
+with the notch-pin acceptance.
 
-The record check failed on the cell area alone: `runs/signoff.csv` held run
-r10's 675,195 um2 against r14's 738,746 um2, because the release's figures
-were recorded from a `--only` run that measures no area; r14's placement
-figures were recorded in a later commit. Own checks: `make xcheck` and
-`make scan-shift` pass; `make clock-check` (sign-off SPEF) misses only
-insertion at ss (4.932 ns); `make check-floorplan` misses utilization on the
-final database (46.090%) and three region boxes. Every timing item, DRC,
-LVS (10 of 10), routing rules, antennas, IR drop (3.64 mV, 0.20%), grid,
-power (82.95 mW on the workload), crossings, equivalence, gate-level bench,
-clocks, timing constraints and the rebuilt timing models pass
-(`runs/r14_rebuild.rst`).
+The RTL is frozen (specification, section 14). Figures below name the run
+and the commit they come from; run records are in `runs/`.
 
-Before `make signoff`, `signoff run --only` on r14's final database gave:
-every setup, recovery, hold and removal item met in func and shift at ss,
-tt and ff (worst setup +1.219 ns at ss, worst hold +0.096 ns in shift at
-ff); antennas, routing rules and clocks pass; electrical open on 52 slew
-pins (worst 1.072 ns at antenna diodes) and 52 SRAM read-data pins (worst
-166.8 fF). Own checks on the same database: the clock check misses only
-insertion at ss (4.932 ns; skew 0.533 ns at ss and 0.168 ns at ff, trunk
-0.232 ns, clock-pin slew 134 ps at tt, with the extracted SPEF of `make
-handoff`); the floorplan check misses utilization on the final database
-(46.090%; 45.027% after the tree) and three region boxes.
+Run r16 (`runs/r16_port_clocks.rst`) was built by `make final` in a fresh
+clone at twelve threads: synthesis from run r14 and floorplan and placement
+from run r15 by their content stamps, the tree, global and detailed routing
+and finishing at `da8c721`, whose flow inputs equal those of every later
+commit. It carries two fixes over Release 1.0 (run r14). The SRAM tops lie
+0.7 um above a global-route gcell line, so the read nets of TTI bank 1 and
+IR bank 5 route straight (design review DR-40). The clk_dmd and hclk test
+muxes stand at their pins, held there through the tree builder, with a
+clkbuf_16 chain to each tree root, so no clock port net runs unbuffered
+across the block (DR-45, DR-46).
+
+`make signoff` ran at `cb15cd8` in that clone with `SIGNOFF_ARGS="-j 8
+--record"` and took 35 minutes. Its sign-off verdict line:
+
+"SIGNOFF FAIL hsdsch_harq (not signed off): 29 passed; failed: electrical;
+not applicable: frozen, levels, faults, record"
+
+Every electrical item passed (no slew over 1 ns, worst 0.763 ns; no SRAM
+read pin over its load limit). The check failed only because the pending
+row of run r14's electrical item was still listed; the row was removed in
+`691549a`, together with r16's recorded figures. Own checks in the same
+`make signoff`: `make xcheck` and `make scan-shift` pass; `make
+clock-check` (sign-off SPEF) misses only insertion at ss (4.903 ns); `make
+check-floorplan` misses utilization on the final database (46.044%) and
+three region boxes.
 
 Open items and their causes:
 
-* 52 SRAM read-data pins of TTI bank 1 and IR bank 5 load up to 166.8 fF
-  against 27.56 fF. A met3 obstruction strip of the SRAM abstract lies inside
-  one 6.9 um gcell at the macros' top edge, which closes the gcell edge
-  above it on met2 and met4; the pins of the banks with tops at y = 946.1 um
-  get their one added track on the wrong gcell edge, and their read nets run
-  along the macro edge (design review DR-40). Snapping the tops 0.7 um above
-  a gcell line removes it in global routing on r14's placement; the change
-  needs a rebuild from the floorplan and is not built.
-* 52 pins over the 1 ns slew limit at ss, all on nets that the routing
-  session's antenna rounds gave diodes after the last repair (worst 1.072
-  ns). No repair can run after detailed routing (DR-33, DR-38).
-* clk_core insertion at ss is 4.932 ns against 3.5 ns, after the attempts
-  listed in the pending row.
-* Utilization on the final database is 46.090% (45.027% after the tree):
-  1,963 shift-hold delay cells, repair and antenna diodes come after it.
-* The intake, readout and combine flops span 1.5 to 2.2 mm against the
+* clk_core insertion at ss is 4.903 ns against 3.5 ns, after the attempts
+  listed in the pending row. Balance cells make up much of each latest
+  path, and the combine region's spines to IR clock pins 1.4 to 3.0 mm
+  from its root set the target that the rest are padded to.
+* Utilization on the final database is 46.044% (run r14: 45.027% after the
+  tree): 1,862 shift-hold delay cells, repair and antenna diodes come after
+  it.
+* The intake, readout and combine flops span 1.5 to 2.3 mm against the
   1.1 mm box, because each region's SRAM-side registers follow its macros.
 * The notch pins wait for the turbo decoder's owner.
 
-The release run (`signoff run --release`, on r14 at `e837b07`) was killed
-by the kernel for lack of memory when first started beside `make signoff`,
-and was started again after it: "SIGNOFF FAIL hsdsch_harq (not signed off):
-29 passed; failed: electrical, record; not applicable: frozen, levels,
-faults" (42 minutes). CI (`bash .ci/run`) passed in fresh clones with an empty HOME at
-`e837b07` and at `e4c0ab4`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed"
-(26 minutes each).
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
+`691549a`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed" (16 minutes).
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Lanes | 3 to 6 | 3 | bench, `0a8edd7` | met |
 | Drain of a 7,298-bit block | 7,400/3 + 100 = 2,566 cycles | 2,477 | bench workload, `0a8edd7` | met on RTL |
-| First triple after the first TTI-buffer read | 12 cycles | 10 (largest of the runs) | bench, `0a8edd7` | met on RTL |
+| First triple after the first TTI-buffer read | 12 cycles | 9 (largest of the runs) | bench in `make signoff`, r16, `cb15cd8` | met on RTL |
 | Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 26 of 30 / 14 of 20 | 12 of 12; 97.95% lines, 97.29% branches; 27 of 30 / 18 of 20 | signoff function checks in CI, `f42ea7b` | met |
-| Cells after synthesis | planned about 67,000, ceiling 70,000 | 67,044 | signoff record, r14 | within ceiling |
-| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` on r14 `6_final` | met |
-| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 45.027% after the tree; 46.090% on the final database | `make check-floorplan` on r14 `4_cts` and `6_final` | met after the tree, missed on the final database |
-| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.29 x 0.78 mm; intake 0.32 x 1.51, readout 1.12 x 1.75, combine 1.79 x 2.17 mm | `make check-floorplan` on r14 `6_final` | missed for the three regions that own SRAMs |
-| clk_core insertion at ss / ff | 3.5 ns | 4.932 / 1.763 ns (sign-off SPEF); 5.153 ns with placement parasitics | `make clock-check` in `make signoff`, r14; on r14 `4_cts` | missed at ss |
-| clk_core skew at ss / ff | 0.6 ns | 0.532 / 0.169 ns (sign-off SPEF); 0.306 / 0.215 ns with placement parasitics | `make clock-check` in `make signoff`, r14 | met |
-| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.232 / 0.074 ns | `make clock-check` in `make signoff`, r14 | met |
-| Clock-pin slew at tt | 150 ps | 134 ps over 7,682 sinks | `make clock-check` in `make signoff`, r14 | met |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r14 | met |
-| Gate enables, setup / hold at ss | no violation, no exception | worst +7.602 / +3.772 ns | `make clock-check` in `make signoff`, r14 | met |
-| Setup and recovery, every mode and corner | no violation | func +1.219 / +3.597 / +4.167 ns at ss / tt / ff; shift +19.9 ns or more | `make signoff`, r14, `e837b07` | met |
-| Hold and removal, func, ss / tt / ff | no violation | hold +0.484 / +0.213 / +0.101 ns; removal +1.089 / +0.515 / +0.337 ns | `make signoff`, r14, `e837b07` | met |
-| Hold, shift, ss / tt / ff | no violation | +0.484 / +0.186 / +0.096 ns | `make signoff`, r14, `e837b07` | met |
-| Slew and capacitance | 1 ns; pin limits | 52 pins over 1 ns at ss (worst 1.072 ns, antenna diodes); 52 SRAM read pins of TTI bank 1 and IR bank 5 up to 166.8 fF against 27.56 fF | `make signoff`, r14, `e837b07` | open (DR-40) |
-| Antennas | none | none | `make signoff`, r14, `e837b07` | met |
-| Routing rules | no violation | none | `make signoff`, r14, `e837b07` | met |
-| DRC and LVS | no violation; match | no violation; 10 of 10 | `make signoff`, r14, `e837b07` | met |
-| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.64 mV (0.20%), power 82.95 mW on the workload | `make signoff`, r14, `e837b07` | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed: record; open: electrical | `make signoff`, r14, `e837b07` | open |
-| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck`, `0a8edd7` | met |
+| Cells after synthesis | planned about 67,000, ceiling 70,000 | 67,044 | signoff record, r16 | within ceiling |
+| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` in `make signoff`, r16 | met |
+| Utilization over the L | 45% within 0.047 points (one site and one row of outline) | 46.044% on the final database; 45.027% after the tree on r14 | `make check-floorplan` on r16 `6_final`, r14 `4_cts` | missed on the final database |
+| Flops of each gated region within about 1 mm x 1 mm (held at 1.1 mm) | 1.1 x 1.1 mm | output 0.35 x 0.78 mm; intake 0.34 x 1.53, readout 1.12 x 1.78, combine 1.79 x 2.27 mm | `make check-floorplan` on r16 `6_final` | missed for the three regions that own SRAMs |
+| clk_core insertion at ss / ff | 3.5 ns | 4.903 / 1.770 ns (sign-off SPEF); 5.170 ns with placement parasitics | `make clock-check` in `make signoff`, r16; on r16 `4_cts` | missed at ss |
+| clk_core skew at ss / ff | 0.6 ns | 0.468 / 0.159 ns (sign-off SPEF) | `make clock-check` in `make signoff`, r16 | met |
+| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.277 / 0.062 ns | `make clock-check` in `make signoff`, r16 | met |
+| Clock-pin slew at tt | 150 ps | 128 ps over 7,682 sinks | `make clock-check` in `make signoff`, r16 | met |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,662 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r16 | met |
+| Gate enables, setup / hold at ss | no violation, no exception | worst +7.601 / +3.885 ns | `make clock-check` in `make signoff`, r16 | met |
+| Setup and recovery, every mode and corner | no violation | func +1.164 / +4.245 / +4.798 ns at ss / tt / ff; shift +20.3 ns or more | `make signoff`, r16, `cb15cd8` | met |
+| Hold and removal, func, ss / tt / ff | no violation | hold +0.585 / +0.277 / +0.142 ns | `make signoff`, r16, `cb15cd8` | met |
+| Hold, shift, ss / tt / ff | no violation | +0.464 / +0.186 / +0.064 ns | `make signoff`, r16, `cb15cd8` | met |
+| Slew and capacitance | 1 ns; pin limits | no pin over; worst slew 0.763 ns at ss | `make signoff`, r16, `cb15cd8` | met |
+| Antennas | none | none | `make signoff`, r16, `cb15cd8` | met |
+| Routing rules | no violation | none | `make signoff`, r16, `cb15cd8` | met |
+| DRC and LVS | no violation; match | no violation; 10 of 10 | `make signoff`, r16, `cb15cd8` | met |
+| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.51 mV (0.19%), power 82.6 mW on the workload | `make signoff`, r16, `cb15cd8` | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 31 passed; not applicable: frozen, levels, faults | `signoff run --release`, r16, `691549a` | met |
+| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r16 | met |
 
 Known weaknesses:
 
-* The clk_core insertion misses 3.5 ns at ss by about 1.4 ns (4.932 ns on
-  run r14's final database, extracted). Balance cells make up much of each
+* The clk_core insertion misses 3.5 ns at ss by about 1.4 ns (4.903 ns on
+  run r16's final database, extracted). Balance cells make up much of each
   latest path, and the combine region's spines to IR clock pins 1.4 to 3.0
   mm from its root set the target that the rest are padded to.
 * The read-data and write-side registers beside each SRAM belong to the
   region that owns it, so the intake, readout and combine flops span 1.5 to
-  2.2 mm and miss the 1.1 mm box.
+  2.3 mm and miss the 1.1 mm box.
 * No repair runs after detailed routing. The router cannot read back some
   of its own wires in a new session (DRT-1010 on paths that turn into a
   point with an extension), so no repair can be routed on a saved routed
   database, and every fix is made at global routing on estimated
   parasitics with margins (design review DR-43 gives the margins' basis).
-  The antenna diodes of the routing session load nets after that repair.
+  The antenna diodes of the routing session load nets after that repair;
+  on run r16 no pin ends over its slew or load limit.
 * OpenRCX's `extract_parasitics` rewrites the routed wires and drops the
   router's minimum-area fixes, so no flow session may write a database
   after extracting it (DR-38).
 * Shift-mode hold is met by delay cells that the global-routing stage
-  places on register inputs whose shift hold slack is under 0.25 ns (1,963
-  on r14), found with the shift mode's clock and case values applied for a
+  places on register inputs whose shift hold slack is under 0.25 ns (1,862
+  on r16), found with the shift mode's clock and case values applied for a
   moment, not by a hold repair in a shift-mode session.
 * The SRAM abstract's met3 strip at the top edge closes the global router's
-  gcell edge above every top-edge bank; the fix (DR-40) is not built.
+  gcell edge above it; the macro tops are therefore placed 0.7 um above a
+  6.9 um gcell line (DR-40), which the floorplan check holds.
+* The stock tree builder moves the driver of each net that it is given to
+  the root of its tree, so the clock muxes are held before it runs (DR-46).
 * Icarus Verilog 13 cannot compile several units as written, so the
   four-state simulation runs the RTL as Yosys elaborates it.
 * Mutant survivors: 27 of 30 mutants over all modules and 18 of 20 in
