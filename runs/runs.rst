@@ -32,6 +32,7 @@ r12    routed, signoff     +1.102    0         -0.021  0          2,056  n/a    
 r14    routed, signoff     +1.219    0         +0.096  0          0      n/a             rebuilt; slack met; SRAM strip closes gcells
 r15    routed, --only      +1.164    0         +0.092  0          0      n/a             read nets straight; tree builder moves muxes
 r16    routed, signoff     +1.164    0         +0.064  0          0      n/a             muxes held at pins; electrical met
+r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    n/a             Liberty levels: 5.00 ns; boxes triple wire
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -41,7 +42,8 @@ Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r07_routability.rst``, ``r08_clock_trials.rst``, ``r09_base_flow.rst``,
 ``r10_compact_floorplan.rst`` (r10, r10b and r10c),
 ``r11_route_session_repair.rst``, ``r12_single_route.rst``,
-``r14_rebuild.rst``, ``r16_port_clocks.rst`` (r15 and r16). The r11 row gives the ``signoff run
+``r14_rebuild.rst``, ``r16_port_clocks.rst`` (r15 and r16),
+``r17_clock_trials.rst`` (trials t1 to t9). The r11 row gives the ``signoff run
 --only`` figures on its final database (setup func ss, hold shift ff, and
 the routing check's rule violations); the whole sign-off has not run on it.
 The r12 row gives the figures of ``make signoff`` (setup func ss, the worst
@@ -54,3 +56,6 @@ finished, and decided nothing.
 The r15 row gives the figures of ``signoff run --only slack`` and ``--only
 electrical,antenna,routing`` on its final database; the r16 row those of
 ``make signoff``.
+The r17 row gives the best tree trial's insertion at ss with placement
+parasitics (t5; run r16 read 5.17 ns on the same placement); no r17 trial
+was routed.

@@ -35,7 +35,10 @@ well, therefore does not pass, and the three stand in `signoff/pending`
 with the notch-pin acceptance.
 
 The RTL is frozen (specification, section 14). Figures below name the run
-and the commit they come from; run records are in `runs/`.
+and the commit they come from; run records are in `runs/`. The layout
+figures come from run r16, built at `da8c721`, whose flow inputs main still
+carries. The trials of run r17 ran from branch `trial-r17` (`e9240b8`) and
+were not routed.
 
 Run r16 (`runs/r16_port_clocks.rst`) was built by `make final` in a fresh
 clone at twelve threads: synthesis from run r14 and floorplan and placement
@@ -48,32 +51,42 @@ muxes stand at their pins, held there through the tree builder, with a
 clkbuf_16 chain to each tree root, so no clock port net runs unbuffered
 across the block (DR-45, DR-46).
 
-`make signoff` ran at `cb15cd8` in that clone with `SIGNOFF_ARGS="-j 8
---record"` and took 35 minutes. Its sign-off verdict line:
+`make signoff` ran again at `ec1d499` in that clone with
+`SIGNOFF_ARGS="-j 6"` (29 minutes, every flow stage current by its
+stamp). Its sign-off step gives the same verdict as the release run:
 
-"SIGNOFF FAIL hsdsch_harq (not signed off): 29 passed; failed: electrical;
-not applicable: frozen, levels, faults, record"
+"SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels,
+faults"
 
-Every electrical item passed (no slew over 1 ns, worst 0.763 ns; no SRAM
-read pin over its load limit). The check failed only because the pending
-row of run r14's electrical item was still listed; the row was removed in
-`691549a`, together with r16's recorded figures. Own checks in the same
-`make signoff`: `make xcheck` and `make scan-shift` pass; `make
-clock-check` (sign-off SPEF) misses only insertion at ss (4.903 ns); `make
-check-floorplan` misses utilization on the final database (46.044%) and
-three region boxes.
+and its own checks give "signoff-all: 5 passed, 2 failed": `make xcheck`
+and `make scan-shift` pass, `make clock-check` (sign-off SPEF) misses only
+insertion at ss (4.903 ns), and `make check-floorplan` misses utilization
+on the final database (46.044%) and three region boxes. The first `make
+signoff` on run r16, at `cb15cd8`, failed only on run r14's stale
+electrical pending row, which `691549a` removed (`runs/r16_port_clocks.rst`).
 
 Open items and their causes:
 
 * clk_core insertion at ss is 4.903 ns against 3.5 ns, after the attempts
-  listed in the pending row. Balance cells make up much of each latest
-  path, and the combine region's spines to IR clock pins 1.4 to 3.0 mm
-  from its root set the target that the rest are padded to.
-* Utilization on the final database is 46.044% (run r14: 45.027% after the
-  tree): 1,862 shift-hold delay cells, repair and antenna diodes come after
-  it.
+  listed in the pending row. Every level of a region's tree takes 0.45 to
+  0.85 ns at ss because it spans the region, and the regions that own SRAMs
+  span 1.5 to 3 mm. Run r17's trials on r16's placement (not routed) cut
+  the tree levels and SRAM spines from the Liberty and gained 0.168 ns
+  (5.002 against 5.170 ns with placement parasitics), and holding each
+  region's flops in a box of about 1 mm (trial t9) tripled the wire, so no
+  tree was built on it (`runs/r17_clock_trials.rst`).
+* Utilization on the final database is 46.044%. Measured on run r16's
+  databases it is 43.777% after the floorplan, 44.677% after placement,
+  45.025% after the tree (within the 0.047-point tolerance) and 46.037%
+  after global routing, whose repair adds 80,378 um2: antenna diodes
+  (13,043 um2), 2,219 shift-hold and hold delay cells (22,224 um2),
+  upsizing (25,466 um2), buffers (16,899 um2) and clock cells (2,747 um2).
 * The intake, readout and combine flops span 1.5 to 2.3 mm against the
   1.1 mm box, because each region's SRAM-side registers follow its macros.
+  Run r17's trial t9 held every region's flops in a box of at most 1.05 mm
+  and all four fit at global placement, but the wire more than tripled
+  (HPWL 1.145e7 against 3.434e6 um on r16) and design repair stalled. The
+  installed placer's own regions stop at once (GPL-0304).
 * The notch pins wait for the turbo decoder's owner.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
@@ -109,9 +122,12 @@ CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
 Known weaknesses:
 
 * The clk_core insertion misses 3.5 ns at ss by about 1.4 ns (4.903 ns on
-  run r16's final database, extracted). Balance cells make up much of each
-  latest path, and the combine region's spines to IR clock pins 1.4 to 3.0
-  mm from its root set the target that the rest are padded to.
+  run r16's final database, extracted). Each tree level spans its region
+  and takes 0.45 to 0.85 ns at ss; the regions that own SRAMs span 1.5 to
+  3 mm, and the others are padded to them.
+* Global placement cannot take region boxes here: the installed placer
+  counts fixed cells outside a region against the region's area and stops
+  with GPL-0304 (run r17, trial t7).
 * The read-data and write-side registers beside each SRAM belong to the
   region that owns it, so the intake, readout and combine flops span 1.5 to
   2.3 mm and miss the 1.1 mm box.
