@@ -148,9 +148,9 @@ The wire more than triples. Each region's SRAM-side registers leave their
 macros for a box up to 2 mm away, and the read, address and write nets of
 ten macros with two ports each now cross the block. Logic shared by the
 regions is pulled between four disjoint boxes. A second try took the
-unrepaired placement to legalization, which had not finished after 20
-minutes (run r16's took 1.5), so no tree had been built on t9 when this
-record was written, and its insertion was not measured.
+unrepaired placement to legalization, which was stopped after 37 minutes
+without finishing (run r16's took 1.5 minutes), so no tree was built on t9
+and its insertion was not measured.
 
 What was not done
 -----------------

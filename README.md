@@ -90,7 +90,8 @@ Open items and their causes:
 * The notch pins wait for the turbo decoder's owner.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
-`691549a`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed" (16 minutes).
+`738ce36`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed" (14 minutes; at
+`691549a` it took 16).
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
