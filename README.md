@@ -81,6 +81,9 @@ Open items and their causes:
   after global routing, whose repair adds 80,378 um2: antenna diodes
   (13,043 um2), 2,219 shift-hold and hold delay cells (22,224 um2),
   upsizing (25,466 um2), buffers (16,899 um2) and clock cells (2,747 um2).
+  The outline was derived from run r09, whose cells lacked the antenna
+  diodes and shift-hold delay cells; 45% on the final database would need
+  a die of about 10.04 mm2, above the locked 9.72 to 9.91 mm2.
 * The intake, readout and combine flops span 1.5 to 2.3 mm against the
   1.1 mm box, because each region's SRAM-side registers follow its macros.
   Run r17's trial t9 held every region's flops in a box of at most 1.05 mm
