@@ -152,6 +152,24 @@ unrepaired placement to legalization, which was stopped after 37 minutes
 without finishing (run r16's took 1.5 minutes), so no tree was built on t9
 and its insertion was not measured.
 
+Trunk spread
+------------
+
+The trunk spread at ss rose from 0.232 ns (r14) to 0.277 ns (r16) against
+the 0.3 ns limit. The tree hooks of both runs leave the combine gate early
+after the trim::
+
+   r14  trunk trim round 1: gate arrivals at ss intake 1.459, readout 1.566, combine 1.406, output 1.536, free 1.505
+   r16  trunk trim round 1: gate arrivals at ss intake 1.456, readout 1.565, combine 1.404, output 1.532, free 1.509
+
+The combine gate is 0.16 ns short of the latest, more than the 0.08 ns the
+trim allows, but the fastest trim cell (clkbuf_4) adds more than the
+shortfall plus 0.03 ns, so the trim takes none. With the sign-off SPEF the
+combine gate reads 1.214 ns (r14) and 1.223 ns (r16) and the readout gate
+1.446 and 1.500 ns; the rise comes from the readout leg, which routed
+differently. A trim step finer than one buffer would close this, and was
+not tried.
+
 What was not done
 -----------------
 
