@@ -33,6 +33,7 @@ r14    routed, signoff     +1.219    0         +0.096  0          0      n/a    
 r15    routed, --only      +1.164    0         +0.092  0          0      n/a             read nets straight; tree builder moves muxes
 r16    routed, signoff     +1.164    0         +0.064  0          0      n/a             muxes held at pins; electrical met
 r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    n/a             Liberty levels: 5.00 ns; boxes triple wire
+r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29%          placement levers leave utilization over 46%
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -59,3 +60,8 @@ electrical,antenna,routing`` on its final database; the r16 row those of
 The r17 row gives the best tree trial's insertion at ss with placement
 parasitics (t5; run r16 read 5.17 ns on the same placement); no r17 trial
 was routed.
+The r18 row gives the lowest utilization over the L after global routing
+of its trials (t1), with the worst setup at ss and hold at ff of the
+flow's estimates among them (t1 and t4); run r16 read 46.037% at the same
+stage. Records of r18: ``r18_utilization_trials.rst`` (trials t1, t3 and
+t4).

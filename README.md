@@ -37,8 +37,8 @@ with the notch-pin acceptance.
 The RTL is frozen (specification, section 14). Figures below name the run
 and the commit they come from; run records are in `runs/`. The layout
 figures come from run r16, built at `da8c721`, whose flow inputs main still
-carries. The trials of run r17 ran from branch `trial-r17` (`e9240b8`) and
-were not routed.
+carries. The trials of run r17 ran from branch `trial-r17` (`e9240b8`),
+those of run r18 from branch `trial-r18` (`9abacdc`), and neither was routed.
 
 Run r16 (`runs/r16_port_clocks.rst`) was built by `make final` in a fresh
 clone at twelve threads: synthesis from run r14 and floorplan and placement
@@ -83,7 +83,11 @@ Open items and their causes:
   upsizing (25,466 um2), buffers (16,899 um2) and clock cells (2,747 um2).
   The outline was derived from run r09, whose cells lacked the antenna
   diodes and shift-hold delay cells; 45% on the final database would need
-  a die of about 10.04 mm2, above the locked 9.72 to 9.91 mm2.
+  a die of about 10.04 mm2, above the locked 9.72 to 9.91 mm2. Run r18's
+  trials from r16's floorplan (judged at global routing, not routed) gave
+  46.29% without the buffers that timing-driven placement keeps, 46.49% at
+  a placement density of 0.70 and 46.30% with both; global routing added
+  81,000 to 97,000 um2 in each (`runs/r18_utilization_trials.rst`).
 * The intake, readout and combine flops span 1.5 to 2.3 mm against the
   1.1 mm box, because each region's SRAM-side registers follow its macros.
   Run r17's trial t9 held every region's flops in a box of at most 1.05 mm
