@@ -51,9 +51,10 @@ muxes stand at their pins, held there through the tree builder, with a
 clkbuf_16 chain to each tree root, so no clock port net runs unbuffered
 across the block (DR-45, DR-46).
 
-`make signoff` ran again at `ec1d499` in that clone with
-`SIGNOFF_ARGS="-j 6"` (29 minutes, every flow stage current by its
-stamp). Its sign-off step gives the same verdict as the release run:
+`make signoff` ran again at `ec1d499` and at `1267e83` in that clone with
+`SIGNOFF_ARGS="-j 6"` (29 and 31 minutes, every flow stage current by its
+stamp, supply feed points equal to the committed copy). Both times its
+sign-off step gives the same verdict as the release run:
 
 "SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels,
 faults"
@@ -97,7 +98,7 @@ Open items and their causes:
 * The notch pins wait for the turbo decoder's owner.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
-`738ce36`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed" (14 minutes; at
+`1267e83`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed" (14 minutes; at
 `691549a` it took 16).
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
