@@ -145,3 +145,33 @@ was edited while t4 was in global routing, so its log ends with a false
 failure after the stage had written its database; t4's figures at global
 routing were taken afterwards with the same two commands. Synthesis for area
 was not tried: the flow already maps with ABC's area script.
+
+Router probe on the routed database
+-----------------------------------
+
+The routed-database repair has been off since run r11, where a new
+session on the routed block could not route (DRT-1231, then DRT-1010 on
+untouched nets). The probe ``trial/eco_probe.tcl`` (branch ``trial-r18``,
+commit ``d9b6672``) tried it again with the installed router on run r16's
+``5_route.odb`` at eight threads. It removed the fillers, resized twenty
+``buf_2`` cells to ``buf_4`` with every other cell locked, legalized them,
+removed the wires of their 40 nets and routed. The first route stopped 70%
+into its first pass::
+
+   [ERROR DRT-1231] Pin u_combine.write_row\[24\]$_DFFE_PN0P_/RESET_B does not have access point
+
+That flop was neither resized nor moved. The probe then removed the wires
+of the pin's net and routed again, as the tool notes advise. The second
+route started over on the whole block: its violation counts after the
+first three passes (64,907, 43,298 and 41,078) follow those of run r16's
+own first route (64,457, 43,946 and 40,707). It stalled at 221 after
+its eighth pass and ended after 64 passes (42 minutes) with 219
+violations, where run r16's route had reached 0::
+
+   Viol/Layer        met1   met2   met3
+   Metal Spacing        0      5    167
+   Short               21     13     13
+
+So a repair on the routed database still cannot be routed clean in a new
+session, and the repair stays at global routing with its margins. The
+probe wrote no database.

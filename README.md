@@ -146,7 +146,11 @@ Known weaknesses:
   database, and every fix is made at global routing on estimated
   parasitics with margins (design review DR-43 gives the margins' basis).
   The antenna diodes of the routing session load nets after that repair;
-  on run r16 no pin ends over its slew or load limit.
+  on run r16 no pin ends over its slew or load limit. Run r18 tried it
+  again on r16's routed database (twenty buffers resized, the wires of
+  their nets removed): the router stopped with DRT-1231 on a flop pin that
+  was not touched, and the retry routed the whole block again and ended
+  with 219 violations after 64 passes.
 * OpenRCX's `extract_parasitics` rewrites the routed wires and drops the
   router's minimum-area fixes, so no flow session may write a database
   after extracting it (DR-38).
