@@ -34,6 +34,7 @@ r15    routed, --only      +1.164    0         +0.092  0          0      n/a    
 r16    routed, signoff     +1.164    0         +0.064  0          0      n/a             muxes held at pins; electrical met
 r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    n/a             Liberty levels: 5.00 ns; boxes triple wire
 r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29%          placement levers leave utilization over 46%
+r19    routed, signoff     +1.164    0         +0.064  0          0      n/a             rebuilt on a new machine; express lines 5.18 ns
 =====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -65,3 +66,7 @@ of its trials (t1), with the worst setup at ss and hold at ff of the
 flow's estimates among them (t1 and t4); run r16 read 46.037% at the same
 stage. Records of r18: ``r18_utilization_trials.rst`` (trials t1, t3 and
 t4).
+The r19 row gives the figures of ``make signoff`` on r19's rebuild (setup
+func ss, the worst hold at ff over both modes); its express-line trials
+read 5.179 ns of insertion at ss with placement parasitics, against 5.170
+ns for r19's own tree. Record: ``r19_rebuild_express_lines.rst``.

@@ -38,7 +38,8 @@ The RTL is frozen (specification, section 14). Figures below name the run
 and the commit they come from; run records are in `runs/`. The layout
 figures come from run r16, built at `da8c721`, whose flow inputs main still
 carries. The trials of run r17 ran from branch `trial-r17` (`e9240b8`),
-those of run r18 from branch `trial-r18` (`9abacdc`), and neither was routed.
+those of run r18 from branch `trial-r18` (`9abacdc`) and those of run r19
+from branch `trial-r19` (`97901bd`, `a51f310`); none was routed.
 
 Run r16 (`runs/r16_port_clocks.rst`) was built by `make final` in a fresh
 clone at twelve threads: synthesis from run r14 and floorplan and placement
@@ -53,13 +54,19 @@ across the block (DR-45, DR-46).
 
 `make signoff` ran again at `ec1d499` and at `1267e83` in that clone with
 `SIGNOFF_ARGS="-j 6"` (29 and 31 minutes, every flow stage current by its
-stamp, supply feed points equal to the committed copy). Both times its
-sign-off step gives the same verdict as the release run:
+stamp, supply feed points equal to the committed copy). Run r19 rebuilt
+the layout on a replaced machine: `make final NUM_CORES=12` from an empty
+build folder at `4f5ae90` (128 minutes), then `make signoff` at `334c321`
+(42 minutes, hand-off views built again), and every sign-off, clock,
+slack and floorplan figure equals run r16's
+(`runs/r19_rebuild_express_lines.rst`). Each time its sign-off step gives
+the same verdict as the release run:
 
 "SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels,
 faults"
 
-and its own checks give "signoff-all: 5 passed, 2 failed": `make xcheck`
+and its own checks give "signoff-all: 5 passed, 2 failed" (6 passed at
+`334c321`, where the hand-off step ran as well): `make xcheck`
 and `make scan-shift` pass, `make clock-check` (sign-off SPEF) misses only
 insertion at ss (4.903 ns), and `make check-floorplan` misses utilization
 on the final database (46.044%) and three region boxes. The first `make
@@ -75,7 +82,12 @@ Open items and their causes:
   the tree levels and SRAM spines from the Liberty and gained 0.168 ns
   (5.002 against 5.170 ns with placement parasitics), and holding each
   region's flops in a box of about 1 mm (trial t9) tripled the wire, so no
-  tree was built on it (`runs/r17_clock_trials.rst`).
+  tree was built on it (`runs/r17_clock_trials.rst`). Run r19's trials
+  (not routed) fed each first level above the leaves by an express line of
+  clkbuf_16 from its region root and read 5.179 ns against 5.170 ns for the
+  same placement's own tree; a lone repeated line from the clk_core mux to
+  the farthest leaf, 3.7 mm away, with nothing else on it, reads 3.042 ns
+  at best (`runs/r19_rebuild_express_lines.rst`).
 * Utilization on the final database is 46.044%. Measured on run r16's
   databases it is 43.777% after the floorplan, 44.677% after placement,
   45.025% after the tree (within the 0.047-point tolerance) and 46.037%
