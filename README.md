@@ -110,8 +110,8 @@ Open items and their causes:
 * The notch pins wait for the turbo decoder's owner.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME at
-`1267e83`, with `NUM_CORES=3`: "ci: 6 passed, 0 failed" (14 minutes; at
-`691549a` it took 16).
+`2bf41e4` on the replaced machine, with `NUM_CORES=3`: "ci: 6 passed, 0
+failed" (19 minutes; at `1267e83` it took 14).
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
