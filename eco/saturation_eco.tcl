@@ -1,0 +1,228 @@
+# ============================================================================
+# saturation_eco.tcl
+# Symmetric saturation patch on the routed database
+# ============================================================================
+
+# Release 1.2 clamps every combined soft value to -15 where release 1.1 gave
+# -16. In the netlist that is one change per value at the cmb_value
+# registers of harq_combine, whose next state D[4:0] feeds both the IR
+# write-back and the tdec link:
+#
+#   D0' = D0 | (D4 & ~D3 & ~D2 & ~D1 & ~erased)
+#
+# A received position saturates to 10000 exactly when its total is -16 or
+# less. An erased position on a retransmission passes the old value
+# through, so the erased flag must block the patch there.
+
+source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
+
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 940 "no master $name"
+  }
+  return $master
+}
+
+# Registers by bus and bit, from names such as u_combine.cmb_value\[7\]$_SDFF_PP0_
+proc register_bits {block buses} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(u_combine\.[a-z_]+)\[([0-9]+)\]} $name -> bus bit] && $bus in $buses} {
+      dict lappend found $bus,$bit $inst
+    }
+  }
+  return $found
+}
+
+proc register {registers bus bit} {
+  if {![dict exists $registers $bus,$bit] || [llength [dict get $registers $bus,$bit]] != 1} {
+    utl::error FLW 941 "no single register for $bus bit $bit"
+  }
+  return [lindex [dict get $registers $bus,$bit] 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 942 "[$inst getName]/$pin is on no net"
+  }
+  return [$iterm getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Registers of each combined value
+# ----------------------------------------------------------------------------
+
+set lanes     3
+set soft_bits 5
+set sum_bits  11
+
+set detect_master [find_master sky130_fd_sc_hd__nor4_1]
+set clamp_master  [find_master sky130_fd_sc_hd__a21o_1]
+
+set registers [register_bits $block {u_combine.cmb_value u_combine.taken_sum}]
+set values {}
+for {set stream 0} {$stream < 3} {incr stream} {
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set base [expr {($stream * $lanes + $lane) * $soft_bits}]
+    set bits {}
+    for {set bit 0} {$bit < $soft_bits} {incr bit} {
+      lappend bits [register $registers u_combine.cmb_value [expr {$base + $bit}]]
+    }
+    set erased_index [expr {($stream * $lanes + $lane) * $sum_bits + $sum_bits - 1}]
+    set erased [register $registers u_combine.taken_sum $erased_index]
+    lappend values [list $stream $lane $bits $erased]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Room beside the registers
+# ----------------------------------------------------------------------------
+
+# Only the fillers near each value's bit-0 register make way, so that the
+# rest of the filler pattern stays as released
+set window 8000
+set removed_fillers 0
+foreach value $values {
+  set anchor [[lindex [lindex $value 2] 0] getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < [$anchor xMin] - $window || [$box xMin] > [$anchor xMax] + $window
+        || [$box yMax] < [$anchor yMin] - $window || [$box yMin] > [$anchor yMax] + $window} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    incr removed_fillers
+  }
+}
+
+# Every released cell is locked while the new cells are legalized
+set released {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend released $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Patch cells
+# ----------------------------------------------------------------------------
+
+set new_insts {}
+set touched_nets {}
+foreach value $values {
+  lassign $value stream lane bits erased
+  set name  "eco_sat_s${stream}_l${lane}"
+
+  set data {}
+  foreach register $bits {
+    lappend data [pin_net $register D]
+  }
+  set erased_net [pin_net $erased Q]
+
+  set low_net   [odb::dbNet_create $block ${name}_low]
+  set bit_net   [odb::dbNet_create $block ${name}_bit0]
+  set detect    [odb::dbInst_create $block $detect_master ${name}_detect]
+  set clamp     [odb::dbInst_create $block $clamp_master ${name}_clamp]
+
+  # low = ~D1 & ~D2 & ~D3 & ~erased
+  [$detect findITerm A] connect [lindex $data 1]
+  [$detect findITerm B] connect [lindex $data 2]
+  [$detect findITerm C] connect [lindex $data 3]
+  [$detect findITerm D] connect $erased_net
+  [$detect findITerm Y] connect $low_net
+
+  # D0' = (low & D4) | D0
+  [$clamp findITerm A1] connect $low_net
+  [$clamp findITerm A2] connect [lindex $data 4]
+  [$clamp findITerm B1] connect [lindex $data 0]
+  [$clamp findITerm X]  connect $bit_net
+
+  set register [lindex $bits 0]
+  [$register findITerm D] disconnect
+  [$register findITerm D] connect $bit_net
+
+  lassign [inst_center $register] x y
+  foreach inst [list $detect $clamp] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend new_insts $inst
+  }
+  foreach net [concat $data [list $erased_net $low_net $bit_net]] {
+    dict set touched_nets [$net getName] $net
+  }
+}
+connect_supplies
+
+# One clear site on each side, so that no released cell's pin access changes
+set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 1 -right 1
+detailed_placement -max_displacement {200 40}
+check_placement -verbose
+
+foreach inst $released {
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach inst $new_insts {
+  lassign [inst_center $inst] x y
+  utl::report [format "eco: %-28s %-26s at %8.2f %8.2f um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+utl::report "eco: [llength $new_insts] cells added, $removed_fillers fillers taken out, [dict size $touched_nets] nets to route"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+source $::env(HARQ_FLOW_DIR)/fastroute.tcl
+foreach layer {met1 met2 met3 met4} adjustment $::env(HARQ_GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Only the nets whose pins changed lose their wires; global routing then
+# guides just those, and the router keeps every other wire as it reads it
+global_route -start_incremental
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_route_drc.rpt]
+detailed_route {*}$route_args
+
+# Antenna rounds as in the released routing session
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  incr antenna_rounds
+  if {![repair_antennas]} {
+    break
+  }
+  detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antennas.log]
+utl::report "eco: $antenna_rounds antenna rounds, $antenna_nets nets left"
+
+# ----------------------------------------------------------------------------
+# Fill and database
+# ----------------------------------------------------------------------------
+
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+check_placement -verbose
+
+write_db $::env(ECO_OUT)

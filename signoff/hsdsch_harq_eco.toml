@@ -1,0 +1,211 @@
+# ============================================================================
+# hsdsch_harq_eco.toml
+# Sign-off configuration of the release 1.2 ECO
+# ============================================================================
+
+include = ["signoff/hsdsch_harq.limits.toml", "signoff/hsdsch_harq.power.toml"]
+design  = "eco/design.json"
+
+# 110,000 instances on a 3 mm die: every tool gets three times its time-out
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Views from the flow
+# ----------------------------------------------------------------------------
+
+[vars]
+variant = "eco"
+final   = "6_final"
+
+[files]
+synth = "build/flow/results/sky130hd/hsdsch_harq/$variant/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/hsdsch_harq/$variant/$final.odb"
+gds   = "build/flow/results/sky130hd/hsdsch_harq/$variant/$final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The run-time LEF carries a gate area on every input pin, so that antenna
+# repair covers the nets into the SRAM. Timing keeps the kit Liberty.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM limit of 0.04 ns on its address and mask pins is below any sky130hd driver at ss; the SDC holds these pins, like every pin, to 1.0 ns"
+
+# ----------------------------------------------------------------------------
+# Project's own port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Scan ports in func mode: the inputs reach only disabled scan muxes and the
+# outputs repeat each chain's last flop
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+# Functional ports in shift mode, driven and strobed by the tester on scan_clk
+[[timing.port]]
+name      = ["dmd_*", "tdec_*", "hsel", "haddr*", "htrans*", "hsize*", "hwrite", "hready", "hwdata*", "hrdata*", "hreadyout", "hresp", "irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Power and static drop
+# ----------------------------------------------------------------------------
+
+# The supplies are fed at the block pins that pdngen puts on the strap ends at
+# the outer edges of the L, one point at the centre of each pin, listed in
+# hsdsch_harq.power.toml (make power-sources writes it from the floorplan).
+# Sign-off would otherwise feed only the met5 pins, and the met4 ends on the
+# south and north edges would go unused.
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure and scan
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["tdec_data[48]", "tdec_data[49]", "tdec_data[50]", "tdec_data[51]", "tdec_data[52]", "tdec_data[53]",
+          "tdec_data[54]", "tdec_data[55]", "tdec_data[56]", "tdec_data[57]", "tdec_data[58]", "tdec_data[59]",
+          "tdec_data[60]", "tdec_data[61]", "tdec_data[62]", "tdec_data[63]", "tdec_data[64]", "tdec_data[65]",
+          "tdec_data[66]", "tdec_data[67]", "tdec_data[68]", "tdec_data[69]", "tdec_data[70]", "tdec_data[71]",
+          "tdec_data[72]", "tdec_data[73]", "tdec_data[74]", "tdec_data[75]", "tdec_data[76]", "tdec_data[77]",
+          "tdec_data[78]", "tdec_data[79]", "tdec_data[80]", "tdec_data[81]", "tdec_data[82]", "tdec_data[83]",
+          "tdec_data[84]", "tdec_data[85]", "tdec_data[86]", "tdec_data[87]", "tdec_data[88]", "tdec_data[89]",
+          "tdec_data[90]", "tdec_data[91]", "tdec_data[92]", "tdec_data[93]", "tdec_data[94]", "tdec_data[95]"]
+reason = "slots 3 to 5 of the 96-bit link are driven low at three lanes, as the interface specifies"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[28]", "hrdata[29]"]
+reason = "no register of the map has bits 29 and 28"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats both alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register or descriptor field has bits 31 to 29"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.creg_req", "u_ctrl.creg_ack",
+          "u_beat_fifo.read_gray", "u_beat_fifo.write_gray",
+          "u_cmpl_fifo.read_gray", "u_cmpl_fifo.write_gray",
+          "u_desc_fifo.read_gray", "u_desc_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers and the two levels of the core register handshake"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset.sync_q", "u_dmd_sees_core_reset.sync_q", "u_hclk_sees_core_reset.sync_q"]
+reason = "the core reset pin, released through the core's own synchroniser and seen by the other domains through theirs"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_dmd_n"]
+to     = ["u_dmd_reset.sync_q", "u_core_sees_resets.sync_q"]
+reason = "the demodulator reset pin, released through its own synchroniser and seen by the core through its own"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["hresetn"]
+to     = ["u_core_sees_resets.sync_q"]
+reason = "the AHB reset as the core sees it, through the core's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_beat_fifo.storage", "u_desc_fifo.storage", "u_cmpl_fifo.storage"]
+reason = "FIFO words, read only when the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.creg_addr", "u_ahb.creg_write", "u_ahb.creg_wdata"]
+reason = "held by the AHB side from the request until the synchronised acknowledge returns; the core samples them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.creg_rdata", "u_ctrl.creg_error"]
+reason = "held by the core while its acknowledge is up; the AHB side takes them on the synchronised acknowledge"
+
+# ----------------------------------------------------------------------------
+# Frozen against release 1.1
+# ----------------------------------------------------------------------------
+
+# The ECO adds the clamp at the cmb_value registers of harq_combine and
+# leaves ports, pins, outline, the clock tree and every released cell where
+# they were
+[frozen]
+start  = "build/flow/results/sky130hd/hsdsch_harq/base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+reason = "release 1.2 changes only the saturation of the combined values, as a gate-level patch on release 1.1's routed database"
+
+# ----------------------------------------------------------------------------
+# Hand-off timing models
+# ----------------------------------------------------------------------------
+
+# make eco-handoff writes the models of the ECO database and copies them to
+# eco/liberty for release
+[[rebuilt]]
+committed = "eco/liberty/hsdsch_harq_slow.lib"
+built     = "build/handoff/$variant/hsdsch_harq_slow.lib"
+
+[[rebuilt]]
+committed = "eco/liberty/hsdsch_harq_fast.lib"
+built     = "build/handoff/$variant/hsdsch_harq_fast.lib"
+
+[[rebuilt]]
+committed = "eco/liberty/hsdsch_harq_typ.lib"
+built     = "build/handoff/$variant/hsdsch_harq_typ.lib"
