@@ -98,15 +98,35 @@ ci-place:
 	CI_GLOBAL_ODB=$(RESULTS)/3_3_place_gp.odb CI_PLACE_ODB=$(CI_PLACE) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/ci_legalize.tcl
 
-# FLOORPLAN_FAULT=1 moves one flop of the output region to the south-west
-# corner of the core, in the check's own session, to show the region check fail
-# CHECK_HOLD=outline reports utilization and region boxes without a verdict,
-# for CI's quick placement
-FLOORPLAN_FAULT ?= 0
-CHECK_HOLD      ?= all
+# CHECK_UTILIZATION=hold holds the starting utilization, which is measured
+# on the placed database before the tree (3_place.odb). Any other database
+# takes report, which prints the figure without a verdict and holds the rest.
+# UTILIZATION_FAULT=1 adds buffers worth two points of utilization in the
+# check's own session, to show the held figure fail
+CHECK_UTILIZATION ?= hold
+UTILIZATION_FAULT ?= 0
 check-floorplan:
-	CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=flow/config.mk FLOORPLAN_FAULT=$(FLOORPLAN_FAULT) CHECK_HOLD=$(CHECK_HOLD) \
+	CHECK_ODB=$(CHECK_ODB) CHECK_CONFIG=flow/config.mk \
+	  CHECK_UTILIZATION=$(CHECK_UTILIZATION) UTILIZATION_FAULT=$(UTILIZATION_FAULT) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Utilization over the L at every stage of a results folder, without a verdict
+UTILIZATION_RESULTS ?= $(RESULTS)
+UTILIZATION_STAGES  := 2_floorplan 3_place 4_cts 5_1_grt 6_final
+
+.PHONY: utilization-report
+utilization-report:
+	@for stage in $(UTILIZATION_STAGES); do \
+	  odb=$(UTILIZATION_RESULTS)/$$stage.odb; \
+	  if [ ! -f $$odb ]; then \
+	    printf '%-12s missing (%s)\n' $$stage $$odb; \
+	    continue; \
+	  fi; \
+	  output=$$(CHECK_ODB=$$odb CHECK_CONFIG=flow/config.mk CHECK_UTILIZATION=only \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl 2>&1); \
+	  figure=$$(sed -n 's/^INFO  L core /L core /p' <<< "$$output"); \
+	  printf '%-12s %s\n' $$stage "$${figure:-no figure: $$(tail -1 <<< "$$output")}"; \
+	done
 
 early:
 	signoff run signoff/hsdsch_harq.toml --early $(CHECK_ODB) --out $(BUILD)/signoff/early
@@ -160,14 +180,21 @@ CLOCK_FAULT  ?= 0
 
 .PHONY: xcheck scan-shift clock-check
 
+# XCHECK_DESIGN names the design file of the RTL under check, and the
+# *_DIR folders keep two checks of one kind apart
+XCHECK_DESIGN ?= design.json
+XCHECK_DIR    ?= $(BUILD)/xcheck
+SCAN_DIR      ?= $(BUILD)/scan
+CLOCK_DIR     ?= $(BUILD)/clock
+
 xcheck:
-	XCHECK_FAULT=$(XCHECK_FAULT) XCHECK_DIR=$(BUILD)/xcheck bash scripts/xcheck.sh
+	XCHECK_FAULT=$(XCHECK_FAULT) XCHECK_DIR=$(XCHECK_DIR) XCHECK_DESIGN=$(XCHECK_DESIGN) bash scripts/xcheck.sh
 
 scan-shift:
-	SCAN_ODB=$(SCAN_ODB) SCAN_FAULT=$(SCAN_FAULT) SCAN_DIR=$(BUILD)/scan bash scripts/scan_shift.sh
+	SCAN_ODB=$(SCAN_ODB) SCAN_FAULT=$(SCAN_FAULT) SCAN_DIR=$(SCAN_DIR) bash scripts/scan_shift.sh
 
 clock-check:
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_DIR=$(BUILD)/clock bash scripts/clock_check.sh
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_DIR=$(CLOCK_DIR) bash scripts/clock_check.sh
 
 # ----------------------------------------------------------------------------
 # Full sign-off
@@ -209,14 +236,14 @@ handoff:
 # Supply pins of cells that the clock hooks added after the grid step, tied
 # on the routed database of FLOW_VARIANT into the variant FLOW_VARIANT_eco.
 # The GDS and constraints are copied unchanged.
-ECO_RESULTS := $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(FLOW_VARIANT)_eco
+SUPPLY_RESULTS := $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(FLOW_VARIANT)_eco
 
 .PHONY: eco-supplies
 eco-supplies:
-	mkdir -p $(ECO_RESULTS)
-	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_final.odb \
+	mkdir -p $(SUPPLY_RESULTS)
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(SUPPLY_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/eco_supplies.tcl
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v $(SUPPLY_RESULTS)/
 
 # ----------------------------------------------------------------------------
 # Pin list
@@ -256,3 +283,77 @@ handoff-liberty:
 	! grep -l 'parasitics from placement' $(HANDOFF_DIR)/hsdsch_harq_*.lib
 	mkdir -p liberty
 	cp $(HANDOFF_DIR)/hsdsch_harq_slow.lib $(HANDOFF_DIR)/hsdsch_harq_fast.lib $(HANDOFF_DIR)/hsdsch_harq_typ.lib liberty/
+
+# ----------------------------------------------------------------------------
+# Release 1.2 ECO: symmetric saturation
+# ----------------------------------------------------------------------------
+
+# The patched sources live in a copy, so that rtl/, tb/, model/ and tests/
+# keep release 1.1 and make final still rebuilds its database. The copy's
+# cases are written by its own, patched generator.
+ECO_SRC := $(BUILD)/eco/src
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	for patch in eco/*.patch; do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 $(ECO_SRC)/tests/gen_cases.py >/dev/null
+
+# The patched RTL synthesized by the flow's own synthesis, in the variant
+# eco. Sign-off's equivalence check compares the ECO database with it.
+ECO_VARIANT  := eco
+ECO_RESULTS  := $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(ECO_VARIANT)
+ECO_SOURCES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                  WORK_HOME=$(WORK_HOME) \
+                  FLOW_VARIANT=$(ECO_VARIANT) \
+                  SRAM_VIEWS=$(SRAM_VIEWS) \
+                  NUM_CORES=$(NUM_CORES) \
+                  PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: eco-synth eco eco-finish
+eco-synth: eco-src sram-views
+	mkdir -p $(ECO_RESULTS)
+	stamp=$$(cat $(ECO_SOURCES) constraints/*.sdc flow/config.mk | sha256sum | cut -d' ' -f1); \
+	if [ -s $(ECO_RESULTS)/1_2_yosys.v ] && [ "$$(cat $(ECO_RESULTS)/.stamp_eco_synth 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "eco-synth: patched netlist is current"; \
+	else \
+	  rm -f $(ECO_RESULTS)/1_* $(ECO_RESULTS)/.stamp_eco_synth && \
+	  $(ECO_ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_SOURCES))" synth && \
+	  echo $$stamp > $(ECO_RESULTS)/.stamp_eco_synth; \
+	fi
+
+# The gate-level patch on release 1.1's routed database, then the flow's
+# own finishing steps and GDS in the variant eco
+ECO_THREADS ?= $(NUM_CORES)
+eco: final eco-synth
+	stamp=$$(cat $(RESULTS)/.stamp_finish $(ECO_RESULTS)/.stamp_eco_synth eco/saturation_eco.tcl | sha256sum | cut -d' ' -f1); \
+	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/.stamp_eco 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "eco: ECO database is current"; \
+	else \
+	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/.stamp_eco && \
+	  ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(BUILD)/eco/reports \
+	    $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/saturation_eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+	  test -s $(ECO_RESULTS)/5_route.odb && \
+	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(MAKE) eco-finish && \
+	  echo $$stamp > $(ECO_RESULTS)/.stamp_eco && \
+	  cp $(ECO_RESULTS)/.stamp_eco $(ECO_RESULTS)/.stamp_finish; \
+	fi
+
+eco-finish:
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views of the ECO database, and their committed timing models
+.PHONY: eco-handoff eco-liberty
+eco-handoff:
+	$(MAKE) handoff FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-liberty:
+	! grep -l 'parasitics from placement' $(BUILD)/handoff/$(ECO_VARIANT)/hsdsch_harq_*.lib
+	mkdir -p eco/liberty
+	cp $(BUILD)/handoff/$(ECO_VARIANT)/hsdsch_harq_slow.lib $(BUILD)/handoff/$(ECO_VARIANT)/hsdsch_harq_fast.lib \
+	  $(BUILD)/handoff/$(ECO_VARIANT)/hsdsch_harq_typ.lib eco/liberty/

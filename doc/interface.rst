@@ -319,6 +319,9 @@ Bits of slot i  Field
 4:0             systematic, 5-bit two's complement
 ==============  ===============================================================
 
+Each field carries an IR soft value of -15 to 15 from release 1.2, so the
+code -16 (10000) never appears. Release 1.1 and earlier send -16 to 15.
+
 A beat of k triples has slots 0 to k - 1 valid, in position order, with k from
 1 to LANES. Invalid slots and slots at and above LANES are all zero, so at
 LANES = 3 bits 95:48 are always 0. A beat

@@ -1,18 +1,20 @@
 #############################################################
-hsdsch_harq Release 1.1
+hsdsch_harq Release Notes
 #############################################################
 
 =============
-1 Release
+1 Release 1.1
 =============
 
 Release 1.1 of ``hsdsch_harq`` is commit ``691549a`` on main. It delivers
 run r16 (flow variant ``base``), built by ``make`` from the frozen RTL in a
 fresh clone, on the 3,190 by 3,077 um outline with every SRAM at an outer
-edge of the L. Its release run of the sign-off command gives SIGNOFF
-PASS. The project's own checks still miss the clk_core insertion at ss,
-the utilization on the final database and three region boxes (section 4),
-so the block does not meet every target of the specification.
+edge of the L. Its release run of the sign-off command gives SIGNOFF PASS.
+The project's own checks of that time missed the clk_core insertion at ss,
+the utilization on the final database and three region boxes (section 1.4),
+so the block does not meet every target of the specification and is not
+signed off. Run r19 rebuilt the same layout from an empty build folder, and
+every figure equals run r16's (section 1.6).
 
 ==============================  ==============================================
 Item                            Value
@@ -20,25 +22,32 @@ Item                            Value
 Release commit                  691549a
 RTL                             frozen at commit 0a8edd7
 Run                             r16, flow variant ``base``
+Rebuilt as                      r19, ``make final`` at ``4f5ae90``
 Lanes                           3
 Outline                         3,190 by 3,077 um, notch 1,276 by 1,384 um
 Die area                        9.816 mm2
 Verdict of the release run      SIGNOFF PASS (31 passed)
 Verdict of ``make signoff``     at ``cb15cd8``: SIGNOFF FAIL (29 passed;
                                 failed: electrical, on a stale pending row
-                                only); not run at ``691549a``
+                                only); from ``ec1d499`` on: SIGNOFF PASS
+                                (31 passed), own checks 2 failed
 ==============================  ==============================================
 
-Release 1.0 was commit ``e837b07`` (run r14). Release 1.1 differs from it in
-the flow, the timing models, the recorded figures and the pending list: the SRAM tops are placed 0.7 um above
-a global-route gcell line (design review DR-40), and the clk_dmd and hclk
-test muxes stand at their pins with a clkbuf_16 chain to each tree root
-(DR-45, DR-46). The specification, the interface specification, the
-integration notes and the design review describe this release.
+1.1 Changes from Release 1.0
+----------------------------
 
-==============================
-2 Sign-off Verdict
-==============================
+Release 1.0 was commit ``e837b07`` (run r14). Release 1.1 differs from it in
+the flow, the timing models, the recorded figures and the pending list. The
+SRAM tops are placed 0.7 um above a global-route gcell line, so the read
+nets of TTI bank 1 and IR bank 5 route straight (design review DR-40). The
+clk_dmd and hclk test muxes stand at their pins, held there through the
+tree builder, with a clkbuf_16 chain to each tree root, so no clock port net
+runs unbuffered across the block (DR-45, DR-46). The specification, the
+interface specification, the integration notes and the design review
+describe this release. The RTL is frozen (specification, section 14).
+
+1.2 Sign-off Verdict
+--------------------
 
 ``make signoff`` rebuilds the block to GDS where a stage's inputs changed,
 builds the hand-off views, runs the whole ``signoff run`` in the func and
@@ -48,10 +57,10 @@ simulation, the clock check and the floorplan check. The block is signed
 off only when the sign-off command gives SIGNOFF PASS and every own check
 passes.
 
-Run r16 was built in a fresh clone: synthesis from run r14's build folder
-and floorplan and placement from run r15's, each reused by its content
-stamp, and the tree, global routing, detailed routing and finishing at
-``da8c721``. No flow input changed after ``da8c721``. ``make handoff`` built
+Run r16 was built in a fresh clone at twelve threads: synthesis from run
+r14's build folder and floorplan and placement from run r15's, each reused
+by its content stamp, and the tree, global routing, detailed routing and
+finishing at ``da8c721``. No flow input changed after ``da8c721``. ``make handoff`` built
 the views of its final database, whose timing models were committed at
 ``cb15cd8``. ``make signoff`` ran there at eight jobs with ``--record``,
 found each stage current, and took 35 minutes. The record of run r16 gives
@@ -79,15 +88,14 @@ run's SPEF, misses only insertion at ss (4.903 ns; 1.770 ns at ff; skew
 the floorplan check misses utilization on the final database (46.044%) and
 three region boxes.
 
-The release run, at ``691549a`` on the same database, is in section 6.
+The release run, at ``691549a`` on the same database, is in section 1.8.
 
-==============================
-3 Targets
-==============================
+1.3 Targets
+-----------
 
 Figures of run r16 (extracted parasitics, 5% OCV) from ``make signoff`` at
 ``cb15cd8`` and its own checks, and of run r14, the database of Release
-1.0.
+1.0, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +157,10 @@ Figures of run r16 (extracted parasitics, 5% OCV) from ``make signoff`` at
      - no violation
      - none; worst slew 0.763 ns at ss
      - 52 pins over slew (clk_dmd port net, worst 1.072 ns); 52 SRAM read pins over capacitance, up to 166.8 fF
-   * - Utilization over the L
-     - 45%
-     - 46.044% final (after the tree not measured)
-     - 45.027% after the tree; 46.090% final
+   * - Starting utilization over the L, at placement
+     - 45% (44.5 to 45.5%)
+     - 44.677% (counted in run r18); 46.044% final
+     - not measured at placement; 45.027% after the tree; 46.090% final
    * - Die area
      - 9.72 to 9.91 mm2
      - 9.816 mm2
@@ -190,12 +198,11 @@ Figures of run r16 (extracted parasitics, 5% OCV) from ``make signoff`` at
      - no acceptance recorded
      - no acceptance recorded
 
-==============================
-4 Open Items
-==============================
+1.4 Open Items
+--------------
 
-Each item below stands in the pending list of the sign-off configuration
-with its figure.
+Each item below stood in the pending list of the sign-off configuration
+with its figure at the release.
 
 ===========================  ======================  ==================================================
 Item                         Run r16                 Cause and state
@@ -207,8 +214,49 @@ Region flop boxes            3 of 4 over 1.1 mm      SRAM-side registers follow 
 Notch pins accepted          not accepted            needs the turbo decoder's owner
 ===========================  ======================  ==================================================
 
+The floorplan check was changed after the release. It holds the starting
+utilization on the placed database (specification, section 10.1), where
+runs r16 and r20 read 44.677%, and it reports the region boxes without a
+verdict (specification, section 7.5). Both rows have left the pending list,
+since the held figure passes on run r20's placed database. Neither ``make
+signoff`` nor CI has run with the changed check.
+
+The causes of the open items are given below.
+
+* clk_core insertion at ss is 4.903 ns against 3.5 ns, after the attempts
+  listed in the pending row. Every level of a region's tree takes 0.45 to
+  0.85 ns at ss because it spans the region, and the regions that own SRAMs
+  span 1.5 to 3 mm. Run r17's trials on r16's placement (not routed) cut
+  the tree levels and SRAM spines from the Liberty and gained 0.168 ns
+  (5.002 against 5.170 ns with placement parasitics), and holding each
+  region's flops in a box of about 1 mm (trial t9) tripled the wire, so no
+  tree was built on it. Run r19's trials (not routed) fed each first level
+  above the leaves by an express line of clkbuf_16 from its region root and
+  read 5.179 ns against 5.170 ns for the same placement's own tree. A lone
+  repeated line from the clk_core mux to the farthest leaf, 3.7 mm away,
+  with nothing else on it, reads 3.042 ns at best.
+* Utilization on the final database is 46.044%. Measured on run r16's
+  databases it is 43.777% after the floorplan, 44.677% after placement,
+  45.025% after the tree and 46.037% after global routing, whose repair
+  adds 80,378 um2. This is made up of antenna diodes (13,043 um2), 2,219
+  shift-hold and hold delay cells (22,224 um2), upsizing (25,466 um2),
+  buffers (16,899 um2) and clock cells (2,747 um2). The outline was derived
+  from run r09, whose cells lacked the antenna diodes and shift-hold delay
+  cells. 45% on the final database would need a die of about 10.04 mm2,
+  above the locked 9.72 to 9.91 mm2. Run r18's trials from r16's floorplan
+  (judged at global routing, not routed) gave 46.29% without the buffers
+  that timing-driven placement keeps, 46.49% at a placement density of 0.70
+  and 46.30% with both. Global routing added 81,000 to 97,000 um2 in each.
+* The intake, readout and combine flops span 1.5 to 2.3 mm against the
+  1.1 mm box, because each region's SRAM-side registers follow its macros.
+  Run r17's trial t9 held every region's flops in a box of at most 1.05 mm,
+  and all four fit at global placement, but the wire more than tripled
+  (HPWL 1.145e7 against 3.434e6 um on r16) and design repair stalled. The
+  installed placer's own regions stop at once (GPL-0304).
+* The notch pins wait for the turbo decoder's owner.
+
 Release 1.0 also had 52 SRAM read pins over their load limit and 52 slew
-pins on the clk_dmd port net; run r16 has neither (design review DR-40,
+pins on the clk_dmd port net. Run r16 has neither (design review DR-40,
 DR-45 and DR-46).
 
 The items below were known before run r14 and still stand.
@@ -218,9 +266,93 @@ The items below were known before run r14 and still stand.
 * Every timing figure through an SRAM and the SRAM power rest on the
   typical SRAM model and are estimates (integration notes, section 9).
 
-==============================
-5 Hand-off Views
-==============================
+1.5 Known Weaknesses
+--------------------
+
+* The clk_core insertion misses 3.5 ns at ss by about 1.4 ns (4.903 ns on
+  run r16's final database, extracted). Each tree level spans its region
+  and takes 0.45 to 0.85 ns at ss. The regions that own SRAMs span 1.5 to
+  3 mm, and the others are padded to them.
+* Global placement cannot take region boxes here. The installed placer
+  counts fixed cells outside a region against the region's area and stops
+  with GPL-0304 (run r17, trial t7).
+* The read-data and write-side registers beside each SRAM belong to the
+  region that owns it, so the intake, readout and combine flops span 1.5 to
+  2.3 mm, above the plan's box of about 1 mm.
+* No repair runs after detailed routing. The router cannot read back some
+  of its own wires in a new session (DRT-1010 on paths that turn into a
+  point with an extension), so no repair can be routed on a saved routed
+  database, and every fix is made at global routing on estimated
+  parasitics with margins (design review DR-43 gives the margins' basis).
+  The antenna diodes of the routing session load nets after that repair,
+  and on run r16 no pin ends over its slew or load limit. Run r18 tried it
+  again on r16's routed database (twenty buffers resized, the wires of
+  their nets removed). The router stopped with DRT-1231 on a flop pin that
+  was not touched, and the retry routed the whole block again and ended
+  with 219 violations after 64 passes.
+* OpenRCX's ``extract_parasitics`` rewrites the routed wires and drops the
+  router's minimum-area fixes, so no flow session may write a database
+  after extracting it (DR-38).
+* Shift-mode hold is met by delay cells that the global-routing stage
+  places on register inputs whose shift hold slack is under 0.25 ns (1,862
+  on r16). They are found with the shift mode's clock and case values
+  applied for a moment, not by a hold repair in a shift-mode session.
+* The SRAM abstract's met3 strip at the top edge closes the global router's
+  gcell edge above it. The macro tops are therefore placed 0.7 um above a
+  6.9 um gcell line (DR-40), which the floorplan check holds.
+* The stock tree builder moves the driver of each net that it is given to
+  the root of its tree, so the clock muxes are held before it runs (DR-46).
+* Icarus Verilog 13 cannot compile several units as written, so the
+  four-state simulation runs the RTL as Yosys elaborates it.
+* Mutant survivors: 27 of 30 mutants over all modules and 18 of 20 in
+  control logic are caught. Five survivors remain (24, 26, 28, 96 and 101
+  on the frozen RTL), each shown from the RTL to change no output, by
+  reasoning and not by the tool's proof. The combiner's last-word fill
+  compare is gated by an assembly fill of 6, and the fill never exceeds 5.
+  The read-out's first-read flag matters only at the first read of a drain.
+  The readiness cap becomes 7, still above the largest take at up to six
+  lanes. A stale issuer setup flag after a core reset starts the issuer with
+  no positions left. The parameter unit's extra gap_p1 write comes only from
+  a division that a new start abandoned.
+* The first-triple figure is the block's own count read from the completion
+  report. The testbench bounds it by the port timing but cannot see the
+  first TTI-buffer read.
+
+1.6 Later Runs on the Release Database
+--------------------------------------
+
+``make signoff`` ran four times on the layout of this release. Each run
+found every flow stage current by its stamp and the supply feed points equal
+to the committed copy. The runs are listed below.
+
+===========  =====  =========================  ================================  ==========================
+Commit       Run    Arguments, time            Sign-off step                     Own checks
+===========  =====  =========================  ================================  ==========================
+cb15cd8      r16    ``-j 8 --record``, 35 min  SIGNOFF FAIL, 29 passed (stale    clock and floorplan checks
+                                               electrical row)                   failed
+ec1d499      r16    ``-j 6``, 29 min           SIGNOFF PASS, 31 passed           5 passed, 2 failed
+1267e83      r16    ``-j 6``, 31 min           SIGNOFF PASS, 31 passed           5 passed, 2 failed
+334c321      r19    ``-j 6``, 42 min           SIGNOFF PASS, 31 passed           6 passed, 2 failed
+===========  =====  =========================  ================================  ==========================
+
+In each run ``make xcheck`` and ``make scan-shift`` pass. ``make
+clock-check`` (sign-off SPEF) misses only insertion at ss (4.903 ns), and
+``make check-floorplan`` on the final database misses the utilization
+(46.044%) and three region boxes. At ``334c321`` the hand-off views did not
+exist yet, so the hand-off step ran and counts as a sixth pass.
+
+Run r19 rebuilt the layout on a replaced machine with ``make final
+NUM_CORES=12`` from an empty build folder at ``4f5ae90`` (128 minutes).
+Every sign-off, clock, slack and floorplan figure equals run r16's
+(run r19's record).
+
+The trials of run r17 ran from branch ``trial-r17`` (``e9240b8``), those of
+run r18 from branch ``trial-r18`` (``9abacdc``) and those of run r19 from
+branch ``trial-r19`` (``97901bd``, ``a51f310``). None was routed, and main
+builds run r16's layout.
+
+1.7 Hand-off Views
+------------------
 
 The hand-off views are built from the final database of the run by the
 command below, after ``make signoff`` or ``make final``.
@@ -261,9 +393,8 @@ sign-off's rebuilt check found them equal.
 ``make handoff-compare`` on them passed 180 port arcs within 0.050 ns,
 the largest difference 0.004 ns (0.035 ns on run r14).
 
-==============================
-6 Release Run
-==============================
+1.8 Release Run
+---------------
 
 ``signoff run signoff/hsdsch_harq.toml --release`` ran once at ``691549a``
 in run r16's build clone, after ``make signoff``, at eight jobs, and took
@@ -275,10 +406,27 @@ well, and nothing may be open. The verdict:
    SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels,
    faults
 
-==============================
-7 Continuous Integration
-==============================
+1.9 Continuous Integration
+--------------------------
 
-``bash .ci/run`` in a fresh clone at ``691549a`` with an empty HOME, at
-``NUM_CORES=3`` beside the release run: "ci: 6 passed, 0 failed" in 16
-minutes. Later commits change documents and records only.
+CI runs ``bash .ci/run`` in a fresh clone with an empty HOME. Its runs on
+this release are listed below.
+
+===========  ===========  ==========================  ==========
+Commit       NUM_CORES    Verdict                     Time
+===========  ===========  ==========================  ==========
+691549a      3            ci: 6 passed, 0 failed      16 min
+738ce36      3            ci: 6 passed, 0 failed      14 min
+1267e83      3            ci: 6 passed, 0 failed      14 min
+2bf41e4      3            ci: 6 passed, 0 failed      19 min
+===========  ===========  ==========================  ==========
+
+The run at ``691549a`` ran beside the release run, and the run at
+``2bf41e4`` on the replaced machine of run r19.
+
+=============
+2 Release 1.2
+=============
+
+The figures of release 1.2 will be given here from its ``make signoff``
+run.

@@ -7,35 +7,45 @@ at ss after the stage named, in ns, with the func SDC and ideal clocks before
 the tree; hold (at ff) and overflow (overflowing global-route cells) are given
 once the stage produces them. Run r06 gives clk_core's slack after the tree.
 Run r09 gives the sign-off figures on the routed database (setup at ss,
-hold in func at ff, DRC as the detailed router's violation count); its area
-is cells, taps and macros. Run r10 gives the figures of the flow's own
-report after the repair at global routing, and the router's count.
+hold in func at ff, DRC as the detailed router's violation count). Run r10
+gives the figures of the flow's own report after the repair at global
+routing, and the router's count.
 
-=====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
-Run    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area            Decided
-=====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
-r00    placement           -3.52     -1652.5   n/a     n/a        n/a    3.625 mm2       pipeline the read-out and dematch2
-r01    synthesis           n/a       n/a       n/a     n/a        n/a    62,309 cells    LANES = 3
-r02    RTL bench           n/a       n/a       n/a     n/a        n/a    n/a             three lanes also remove the drain loss
-r03    placement           -0.94     -17.22    n/a     n/a        n/a    3.537 mm2       placement inside 5% on clk_core
-r04    placement           -1.86     -28.81    n/a     n/a        n/a    n/a             register the combiner's readiness
-r05    placement           -0.73     -9.76     n/a     n/a        n/a    3.559 mm2       setup met; recovery left
-r06    global route (r03)  -0.002    n/a       0.051   12,925     n/a    n/a             floorplan blocks routing
-r07    global route (GP)   n/a       n/a       n/a     10         n/a    n/a             spread logic, clear channels
-r08    tree trials (ck)    n/a       n/a       n/a     n/a        n/a    n/a             own shallow trees, mux at pin
-r09    routed, signoff     -2.79     -91.95    -0.119  0          0      3.576 mm2       repair after routing needed
-r10    routed (GRT fig.)   -0.68     n/a       0.05    0          0      3.578 mm2       compact logic; insertion 5.38 ns
-r10b   tree (r10 place)    n/a       n/a       n/a     n/a        n/a    n/a             gates at box corner: 6.43 ns
-r10c   tree (inward IR)    n/a       n/a       n/a     n/a        n/a    n/a             inward banks: 5.64 ns, not routed
-r11    routed, signoff*    +0.312    0         -0.023  0          2,017  n/a             repair in the routing session
-r12    routed, signoff     +1.102    0         -0.021  0          2,056  n/a             repair at global route; extraction breaks wires
-r14    routed, signoff     +1.219    0         +0.096  0          0      n/a             rebuilt; slack met; SRAM strip closes gcells
-r15    routed, --only      +1.164    0         +0.092  0          0      n/a             read nets straight; tree builder moves muxes
-r16    routed, signoff     +1.164    0         +0.064  0          0      n/a             muxes held at pins; electrical met
-r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    n/a             Liberty levels: 5.00 ns; boxes triple wire
-r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29%          placement levers leave utilization over 46%
-r19    routed, signoff     +1.164    0         +0.064  0          0      n/a             rebuilt on a new machine; express lines 5.18 ns
-=====  ==================  ========  ========  ======  =========  =====  ==============  ===========================================
+Area is the utilization over the L (cells, taps and macros over the
+L-shaped core) where the record gives it, and otherwise the area that the
+record gives. The stage follows the figure: synth (standard cells after
+synthesis), place (after the repair that follows placement), GP (global
+placement legalized without repair), tree, GRT (after the repair at global
+routing) and final. Runs r00 to r09 used the first outline, with an L of
+7.552 mm2, and later runs the L of 7.944 mm2. Run r00 gives the resizer's
+design area of cells, taps and macros.
+
+=====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
+Run    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area              Decided
+=====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
+r00    placement           -3.52     -1652.5   n/a     n/a        n/a    3.625 mm2 place   pipeline the read-out and dematch2
+r01    synthesis           n/a       n/a       n/a     n/a        n/a    0.474 mm2 synth   LANES = 3
+r02    RTL bench           n/a       n/a       n/a     n/a        n/a    n/a               three lanes also remove the drain loss
+r03    placement           -0.94     -17.22    n/a     n/a        n/a    46.8% place       placement inside 5% on clk_core
+r04    placement           -1.86     -28.81    n/a     n/a        n/a    not recorded      register the combiner's readiness
+r05    placement           -0.73     -9.76     n/a     n/a        n/a    47.1% place       setup met; recovery left
+r06    global route (r03)  -0.002    n/a       0.051   12,925     n/a    not recorded      floorplan blocks routing
+r07    global route (GP)   n/a       n/a       n/a     10         n/a    45.6% GP          spread logic, clear channels
+r08    tree trials (ck)    n/a       n/a       n/a     n/a        n/a    not recorded      own shallow trees, mux at pin
+r09    routed, signoff     -2.79     -91.95    -0.119  0          0      47.4% final       repair after routing needed
+r10    routed (GRT fig.)   -0.68     n/a       0.05    0          0      45.047% tree      compact logic; insertion 5.38 ns
+r10b   tree (r10 place)    n/a       n/a       n/a     n/a        n/a    not recorded      gates at box corner: 6.43 ns
+r10c   tree (inward IR)    n/a       n/a       n/a     n/a        n/a    not recorded      inward banks: 5.64 ns, not routed
+r11    routed, signoff*    +0.312    0         -0.023  0          2,017  45.302% final     repair in the routing session
+r12    routed, signoff     +1.102    0         -0.021  0          2,056  45.268% final     repair at global route; extraction breaks wires
+r14    routed, signoff     +1.219    0         +0.096  0          0      46.090% final     rebuilt; slack met; SRAM strip closes gcells
+r15    routed, --only      +1.164    0         +0.092  0          0      44.677% place     read nets straight; tree builder moves muxes
+r16    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     muxes held at pins; electrical met
+r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    not recorded      Liberty levels: 5.00 ns; boxes triple wire
+r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29% GRT        placement levers leave utilization over 46%
+r19    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     rebuilt on a new machine; express lines 5.18 ns
+r20    tree (running)      later     later     later   later      later  44.677% place     starting utilization held at placement
+=====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
 ``r02_drain_hiccups.rst``, ``r03_placement_three_lanes.rst``,
@@ -57,7 +67,10 @@ routing check's violations); run r13 was started on r12's tree and not
 finished, and decided nothing.
 The r15 row gives the figures of ``signoff run --only slack`` and ``--only
 electrical,antenna,routing`` on its final database; the r16 row those of
-``make signoff``.
+``make signoff``. Runs r15 and r16 share one placement, whose area was
+counted on r16's databases in run r18. Run r16 reads 43.777% after the
+floorplan, 44.677% after placement, 45.025% after the tree, 46.037% after
+global routing and 46.044% final.
 The r17 row gives the best tree trial's insertion at ss with placement
 parasitics (t5; run r16 read 5.17 ns on the same placement); no r17 trial
 was routed.
@@ -70,3 +83,10 @@ The r19 row gives the figures of ``make signoff`` on r19's rebuild (setup
 func ss, the worst hold at ff over both modes); its express-line trials
 read 5.179 ns of insertion at ss with placement parasitics, against 5.170
 ns for r19's own tree. Record: ``r19_rebuild_express_lines.rst``.
+The r20 row is ``make final`` at ``7be3f5e`` from an empty build folder
+at twelve threads, which had finished the tree and was in global routing
+when this row was written. ``make utilization-report`` on its databases
+reads 43.777% after the floorplan, 44.677% after placement and 45.025%
+after the tree, the figures of run r16, and ``make check-floorplan`` passes
+on its placed database. The figures marked later follow when the run ends.
+There is no record of r20 yet.

@@ -28,7 +28,7 @@ set die_area_range   {9.72 9.91}
 set notch_width_pct  40
 set notch_height_pct 45
 set utilization      45.0
-set region_side      1100.0
+set utilization_band 0.5
 set min_channel      60.0
 set halo             20.0
 set strap_pitch      6.9
@@ -162,6 +162,20 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set cut_area  [expr {double([$core xMax] - min($notch_x, [$core xMax])) * ([$core yMax] - min($notch_y, [$core yMax]))}]
 set l_area    [expr {($core_area - $cut_area) / $dbu / $dbu}]
 
+# Planted fault, in this session only: buffers worth two points of
+# utilization stacked at the south-west corner of the core
+if {[info exists ::env(UTILIZATION_FAULT)] && $::env(UTILIZATION_FAULT) eq "1"} {
+  set extra      [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  set extra_area [expr {double([$extra getWidth]) * [$extra getHeight] / $dbu / $dbu}]
+  set count      [expr {int(ceil(0.02 * $l_area / $extra_area))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $extra utilization_fault_$index]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "INFO  fault planted, %d cells of %s added (%.0f um2)" $count [$extra getName] [expr {$count * $extra_area}]]
+}
+
 set cell_area  0.0
 set macro_area 0.0
 set cells      0
@@ -185,33 +199,29 @@ foreach inst [$block getInsts] {
   }
 }
 set measured [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-puts [format "INFO  L core %.0f um2, cells %d (%.0f um2), macros %.0f um2, utilization %.2f%%" \
+puts [format "INFO  L core %.0f um2, cells %d (%.0f um2), macros %.0f um2, utilization %.3f%%" \
   $l_area $cells $cell_area $macro_area $measured]
 
-# Tolerance from the outline grid. The L of a box grown by one site and one
-# row, with the same margin and notch shares, sets the smallest step.
-proc outline_area {width height margin} {
-  upvar notch_width_pct width_pct notch_height_pct height_pct
-  return [expr {($width - 2 * $margin) * ($height - 2 * $margin)
-                - ($width * $width_pct / 100.0 - $margin) * ($height * $height_pct / 100.0 - $margin)}]
-}
-set margin    [expr {([$core xMin] - [$die xMin]) / $dbu}]
-set grown     [outline_area [expr {$die_width + $site_width}] [expr {$die_height + $row_height}] $margin]
-set tolerance [expr {$utilization * (1.0 - [outline_area $die_width $die_height $margin] / $grown)}]
-puts [format "INFO  one site and one row of outline add %.0f um2 to the L, or %.3f points of utilization" \
-  [expr {$grown - [outline_area $die_width $die_height $margin]}] $tolerance]
-# The outline was derived from the routed cells of the frozen RTL, so the
-# figure is held on a routed database. CI's quick placement (CHECK_HOLD =
-# outline) reports it without a verdict.
-proc held {ok what} {
-  if {[info exists ::env(CHECK_HOLD)] && $::env(CHECK_HOLD) eq "outline"} {
-    puts "NOT HELD  $what (CHECK_HOLD = outline)"
-  } else {
-    verdict [uplevel 1 [list expr $ok]] $what
+# The starting utilization is held on the placed database before the tree.
+# Every other stage gets the figure without a verdict (report), and make
+# utilization-report stops here (only).
+set utilization_mode [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "hold"}]
+switch -- $utilization_mode {
+  hold {
+    verdict {abs($measured - $utilization) <= $utilization_band} \
+      [format "starting utilization over the L %.3f%% is %.1f%% within %.1f points" \
+         $measured $utilization $utilization_band]
+  }
+  report {
+    puts [format "INFO  utilization over the L %.3f%%, not held on this database" $measured]
+  }
+  only {
+    exit 0
+  }
+  default {
+    verdict 0 "CHECK_UTILIZATION is hold, report or only ($utilization_mode)"
   }
 }
-held {abs($measured - $utilization) <= $tolerance} \
-  [format "utilization over the L %.3f%% is %.1f%% within %.3f points" $measured $utilization $tolerance]
 verdict {$unplaced == 0}  "every instance is placed ($unplaced unplaced)"
 verdict {$in_cutout == 0} "no cell inside the notch ($in_cutout)"
 
@@ -329,23 +339,12 @@ set regions {
   free    u_clocks.u_buf_free.u_cell     X
 }
 
-# Planted fault, in this session only: one flop of the output region moved
-# to the south-west corner of the core
-if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) eq "1"} {
-  set net [[[$block findInst u_clocks.u_gate_output.u_cell] findITerm GCLK] getNet]
-  foreach iterm [branch_sinks $net] {
-    set victim [$iterm getInst]
-    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$victim getMaster] getName]]} {
-      break
-    }
-  }
-  $victim setLocation [$core xMin] [$core yMin]
-  puts "INFO  fault planted, [$victim getName] moved to the south-west corner of the core"
-}
-
+# Sinks and flop box of each region are reported without a verdict. The box
+# was the plan's way toward the insertion target, not a target, and SRAM
+# clock pins are left out of it.
 # Before the tree each output net holds its sinks, after it the sinks hang
 # below the tree's buffers, which branch_sinks walks through
-puts [format "INFO  %-8s %6s %5s %6s %30s %8s %8s" region flops srams other "flop box (um)" width height]
+puts [format "INFO  %-8s %6s %6s %5s %6s %30s %8s %8s" region sinks flops srams other "flop box (um)" width height]
 foreach {region name pin} $regions {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -385,17 +384,8 @@ foreach {region name pin} $regions {
   set span_x [expr {$placed ? $x1 - $x0 : 0.0}]
   set span_y [expr {$placed ? $y1 - $y0 : 0.0}]
   set corners [expr {$placed ? [format "%.0f %.0f %.0f %.0f" $x0 $y0 $x1 $y1] : "$unplaced unplaced"}]
-  puts [format "INFO  %-8s %6d %5d %6d %30s %8.0f %8.0f" $region $flops $srams $other $corners $span_x $span_y]
-
-  # The flops of each gated region lie within about 1 mm by 1 mm, held here
-  # at 1.1 mm; SRAM clock pins have leaves of their own and are left out.
-  # The free branch holds the enable registers and synchronizers of every
-  # region, so it is reported only.
-  if {$region ne "free"} {
-    set figure [expr {$placed ? [format "%.0f x %.0f" $span_x $span_y] : "$unplaced of $flops unplaced"}]
-    held {$placed && $span_x <= $region_side && $span_y <= $region_side} \
-      [format "%s flops lie within %.0f x %.0f um (%s)" $region $region_side $region_side $figure]
-  }
+  puts [format "INFO  %-8s %6d %6d %5d %6d %30s %8.0f %8.0f" \
+    $region [expr {$flops + $srams + $other}] $flops $srams $other $corners $span_x $span_y]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,18 +1,15 @@
 #!/usr/bin/env bash
 # ============================================================================
 # signoff_all.sh
-# Full rebuild, sign-off run and own checks
+# Full rebuild, sign-off runs and own checks
 # ============================================================================
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 variant=${FLOW_VARIANT:-base}
-final_variant=$variant
-results=build/flow/results/sky130hd/hsdsch_harq/$final_variant
-final=$results/6_final.odb
-out=build/signoff/hsdsch_harq
-parasitics=$out/parasitics
+eco_variant=eco
+flow_root=build/flow/results/sky130hd/hsdsch_harq
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
 
@@ -39,82 +36,129 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Layout
+# Layouts
 # ----------------------------------------------------------------------------
 
+# Release 1.1 as released, then the release 1.2 ECO on its routed database
 step flow make final FLOW_VARIANT="$variant"
+step eco  make eco FLOW_VARIANT="$variant"
 
-# Hand-off views of the signed-off database, which the sign-off run
-# compares with the committed timing models ([[rebuilt]]). make handoff
-# stamps its views with the flow's last stamp and the hand-off scripts, and
-# an unchanged rebuild is skipped.
-handoff_dir=build/handoff/$final_variant
-handoff_stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
-if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$handoff_stamp" ] \
-   && [ -s "$results/6_final.odb" ]; then
-  echo "=== handoff: views of $final_variant are current (stamp $handoff_stamp)"
-else
-  step handoff make handoff FLOW_VARIANT="$final_variant"
-fi
+# Hand-off views of each database, which each sign-off run compares with its
+# committed timing models ([[rebuilt]]). make handoff stamps its views with
+# the flow's last stamp and the hand-off scripts, and an unchanged rebuild is
+# skipped.
+handoff() {
+  local label=$1
+  local results=$2
+  local handoff_dir=$3
+  local stamp
+  stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
+  if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$stamp" ] \
+     && [ -s "$results/6_final.odb" ]; then
+    echo "=== handoff-$label: views of $results are current (stamp $stamp)"
+  else
+    step "handoff-$label" make handoff FLOW_VARIANT="$(basename "$results")"
+  fi
+}
 
-# Supply feed points from the database under sign-off. The file is written
-# in place, and the difference from the committed copy is shown for commit.
-if step power-sources make power-sources FLOW_VARIANT="$final_variant" POWER_ODB="$final"; then
-  echo "power sources regenerated from $final"
+handoff release-1.1 "$flow_root/$variant" "build/handoff/$variant"
+handoff release-1.2 "$flow_root/$eco_variant" "build/handoff/$eco_variant"
+
+# Supply feed points from the released database. The file is written in
+# place, and the difference from the committed copy is shown for commit.
+# The ECO keeps the grid, so the same points serve both.
+if step power-sources make power-sources FLOW_VARIANT="$variant" POWER_ODB="$flow_root/$variant/6_final.odb"; then
   git diff --stat -- signoff/hsdsch_harq.power.toml
   git diff --quiet -- signoff/hsdsch_harq.power.toml && echo "power sources equal the committed copy"
 fi
 
 # ----------------------------------------------------------------------------
-# Own checks that need no sign-off output, beside the sign-off run
+# Sign-off of one database
 # ----------------------------------------------------------------------------
 
+# Own checks beside the sign-off run, then the sign-off run and the clock
+# check on its parasitics. Only SIGNOFF PASS counts, so an open item fails
+# the step. SIGNOFF_ARGS can give more jobs or --record.
+sign_off() {
+  local label=$1
+  local config=$2
+  local results=$3
+  local design=$4
+  local out=build/signoff/$(basename "$config" .toml)
+  local final=$results/6_final.odb
+  local parasitics=$out/parasitics
+  (
+    passed=0
+    failed=0
+    step "xcheck-$label"          make xcheck XCHECK_DESIGN="$design" XCHECK_DIR="build/xcheck/$label"
+    step "scan-shift-$label"      make scan-shift SCAN_ODB="$final" SCAN_DIR="build/scan/$label"
+    step "floorplan-check-$label" make check-floorplan CHECK_ODB="$final" CHECK_UTILIZATION=report
+    exit "$failed"
+  ) > "$log_dir/own-checks-$label.log" 2>&1 &
+  local own_checks=$!
+
+  step "signoff-$label" bash -c "signoff run $config -D variant=$(basename "$results") --out $out ${SIGNOFF_ARGS:--j 4} \
+    | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
+
+  step "clock-check-$label" make clock-check CLOCK_ODB="$final" CLOCK_DIR="build/clock/$label" \
+    CLOCK_SPEF_SS="$parasitics/ss_100C_1v60.spef" CLOCK_SPEF_FF="$parasitics/ff_n40C_1v95.spef" \
+    CLOCK_SPEF_TT="$parasitics/tt_025C_1v80.spef"
+
+  wait "$own_checks"
+  local own_failed=$?
+  failed=$((failed + own_failed))
+  passed=$((passed + 3 - own_failed))
+  [ "$own_failed" -eq 0 ] || failures+=("own checks of $label ($own_failed, see $log_dir/own-checks-$label.log)")
+  cat "$log_dir/own-checks-$label.log"
+}
+
+# The starting utilization is held on the released placement, which the ECO
+# leaves as it is
+step utilization-check make check-floorplan CHECK_ODB="$flow_root/$variant/3_place.odb" CHECK_UTILIZATION=hold
+make -s utilization-report UTILIZATION_RESULTS="$flow_root/$variant" | tee "$log_dir/utilization.log"
+
+# Both databases are signed off side by side, each run with its own jobs
 (
   passed=0
   failed=0
-  step xcheck          make xcheck
-  step scan-shift      make scan-shift FLOW_VARIANT="$final_variant" SCAN_ODB="$final"
-  step floorplan-check make check-floorplan FLOW_VARIANT="$final_variant" CHECK_ODB="$final"
-  exit "$failed"
-) > "$log_dir/own-checks.log" 2>&1 &
-own_checks=$!
+  failures=()
+  sign_off release-1.1 signoff/hsdsch_harq.toml     "$flow_root/$variant"     design.json
+  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.1.count"
+) > "$log_dir/release-1.1.log" 2>&1 &
+release_11=$!
+(
+  passed=0
+  failed=0
+  failures=()
+  sign_off release-1.2 signoff/hsdsch_harq_eco.toml "$flow_root/$eco_variant" eco/design.json
+  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.2.count"
+) > "$log_dir/release-1.2.log" 2>&1 &
+release_12=$!
+wait "$release_11" "$release_12"
+cat "$log_dir/release-1.1.log" "$log_dir/release-1.2.log"
 
-# ----------------------------------------------------------------------------
-# Sign-off
-# ----------------------------------------------------------------------------
-
-# Only SIGNOFF PASS counts, so an open item fails the step. SIGNOFF_ARGS
-# can give more jobs or --record.
-step signoff bash -c "signoff run signoff/hsdsch_harq.toml -D variant=$final_variant --out $out ${SIGNOFF_ARGS:--j 4} \
-  | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
-
-# ----------------------------------------------------------------------------
-# Own checks after sign-off
-# ----------------------------------------------------------------------------
-
-# Clock figures use the parasitics that the sign-off run extracted
-step clock-check     make clock-check FLOW_VARIANT="$final_variant" CLOCK_ODB="$final" \
-  CLOCK_SPEF_SS="$parasitics/ss_100C_1v60.spef" CLOCK_SPEF_FF="$parasitics/ff_n40C_1v95.spef" \
-  CLOCK_SPEF_TT="$parasitics/tt_025C_1v80.spef"
-
-if wait "$own_checks"; then
-  passed=$((passed + 3))
-else
-  own_failed=$?
-  failed=$((failed + own_failed))
-  passed=$((passed + 3 - own_failed))
-  failures+=("own checks beside sign-off ($own_failed, see $log_dir/own-checks.log)")
-fi
-cat "$log_dir/own-checks.log"
+for label in release-1.1 release-1.2; do
+  if [ -s "$log_dir/$label.count" ]; then
+    read -r add_passed add_failed add_failures < "$log_dir/$label.count"
+    passed=$((passed + add_passed))
+    failed=$((failed + add_failed))
+    [ -z "$add_failures" ] || failures+=("$add_failures")
+  else
+    failed=$((failed + 1))
+    failures+=("$label gave no count")
+  fi
+done
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
 echo "=== summary"
-for name in xcheck scan-shift clock-check floorplan-check signoff; do
+for name in utilization-check \
+            xcheck-release-1.1 scan-shift-release-1.1 floorplan-check-release-1.1 signoff-release-1.1 clock-check-release-1.1 \
+            xcheck-release-1.2 scan-shift-release-1.2 floorplan-check-release-1.2 signoff-release-1.2 clock-check-release-1.2; do
   line=$(grep -E '^(XCHECK|SCAN SHIFT|CLOCK CHECK|FLOORPLAN CHECK|SIGNOFF) ' "$log_dir/$name.log" 2>/dev/null | tail -1)
-  printf '%-16s %s\n' "$name" "${line:-no verdict line, see $log_dir/$name.log}"
+  printf '%-30s %s\n' "$name" "${line:-no verdict line, see $log_dir/$name.log}"
 done
 
 echo "signoff-all: ${passed} passed, ${failed} failed"

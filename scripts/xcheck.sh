@@ -25,7 +25,8 @@ mkdir -p "$out"
 # Sources
 # ----------------------------------------------------------------------------
 
-read -r -a sources < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${XCHECK_DESIGN:-design.json}
+read -r -a sources < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Planted fault: hreadyout loses its reset value in a scratch copy
 if [ "$fault" = 1 ]; then
