@@ -78,12 +78,15 @@ fi
 
 # Own checks beside the sign-off run, then the sign-off run and the clock
 # check on its parasitics. Only SIGNOFF PASS counts, so an open item fails
-# the step. SIGNOFF_ARGS can give more jobs or --record.
+# the step. SIGNOFF_ARGS gives the jobs of each run, and SIGNOFF_ECO_ARGS
+# can add --record to the ECO's run alone, because two runs that record at
+# once would both rewrite runs/signoff.csv.
 sign_off() {
   local label=$1
   local config=$2
   local results=$3
   local design=$4
+  local args=$5
   local out=build/signoff/$(basename "$config" .toml)
   local final=$results/6_final.odb
   local parasitics=$out/parasitics
@@ -97,7 +100,7 @@ sign_off() {
   ) > "$log_dir/own-checks-$label.log" 2>&1 &
   local own_checks=$!
 
-  step "signoff-$label" bash -c "signoff run $config -D variant=$(basename "$results") --out $out ${SIGNOFF_ARGS:--j 4} \
+  step "signoff-$label" bash -c "signoff run $config -D variant=$(basename "$results") --out $out $args \
     | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 
   step "clock-check-$label" make clock-check CLOCK_ODB="$final" CLOCK_DIR="build/clock/$label" \
@@ -122,7 +125,8 @@ make -s utilization-report UTILIZATION_RESULTS="$flow_root/$variant" | tee "$log
   passed=0
   failed=0
   failures=()
-  sign_off release-1.1 signoff/hsdsch_harq.toml     "$flow_root/$variant"     design.json
+  sign_off release-1.1 signoff/hsdsch_harq.toml     "$flow_root/$variant"     design.json \
+    "${SIGNOFF_ARGS:--j 4}"
   echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.1.count"
 ) > "$log_dir/release-1.1.log" 2>&1 &
 release_11=$!
@@ -130,7 +134,8 @@ release_11=$!
   passed=0
   failed=0
   failures=()
-  sign_off release-1.2 signoff/hsdsch_harq_eco.toml "$flow_root/$eco_variant" eco/design.json
+  sign_off release-1.2 signoff/hsdsch_harq_eco.toml "$flow_root/$eco_variant" eco/design.json \
+    "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 4}}"
   echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.2.count"
 ) > "$log_dir/release-1.2.log" 2>&1 &
 release_12=$!
