@@ -428,5 +428,118 @@ The run at ``691549a`` ran beside the release run, and the run at
 2 Release 1.2
 =============
 
-The figures of release 1.2 will be given here from its ``make signoff``
-run.
+Release 1.2 clamps every IR soft value to -15 to 15, where release 1.1
+allowed -16 (specification, section 6). A turbo decoder input stage that
+negates a 5-bit value cannot represent -(-16), and the symmetric range also
+removes a bias toward 0-bits. Erased positions keep their rule, and a
+punctured parity position is still sent as 0. The change is made as an ECO
+on release 1.1's routed database, so the RTL, model, bench and flow scripts
+of release 1.1 stay as they are and ``make final`` still rebuilds its
+database.
+
+2.1 Patched Sources
+-------------------
+
+The sources of release 1.2 are release 1.1's with the patches of ``eco/``
+applied by ``make eco-src`` to a copy in ``build/eco/src``. The copy's cases
+are written by its own, patched case generator.
+
+==============================  ==============================================
+Patch                           Change
+==============================  ==============================================
+``01_saturation_rtl.patch``     harq_combine clamps a total below -15 to -15;
+                                an assertion holds every value written to
+                                the IR buffer above -16; the reference model
+                                saturates at -15 and checks it
+``02_saturation_bench.patch``   the bench takes its case folder as a plusarg
+                                and asserts every soft value on the tdec link
+                                above -16; the case generator aims LLRs at a
+                                chosen sum per position
+==============================  ==============================================
+
+The run rep137 gains three TTIs on process 3 (TBS 137, one 16QAM code, three
+or four copies a position, with decoder stalls). The first sends new data
+whose every sum is exactly -16, the second new data with every sum below
+-16, and the third a retransmission that takes the stored -15 below -16.
+Each stream reaches each lane in every one of them: a debug run of the
+bench, not committed, counted 95 to 97 triples on lane 0, 52 to 55 on lane
+1 and 13 to 17 on lane 2 for each TTI and stream.
+
+The patched bench and cases fail on release 1.1's RTL and pass on the
+patched RTL (``signoff run --only lock,design,bench``):
+
+==================  ================================================================
+RTL                 Verdict of the bench
+==================  ================================================================
+Release 1.1         FAIL, 8 of 18 items; 10 of 12 runs fail, first on the triple
+                    compare (rep137: "triple 0 of 165 is (sys -16, p1 -10, p2 8),
+                    expected (sys -15, ...)"), then on the tdec-link assertion
+Patched             PASS, 18 of 18 items; 12 runs in 17 s
+==================  ================================================================
+
+The runs workload and ahb_regs pass on release 1.1, because none of their
+sums reaches -16. On release 1.1 rep137 stops at the bench's limit of ten
+failures in its first TTI, so its new TTIs were shown to fail by the debug
+run with the limit lifted.
+
+Coverage and mutants on the patched design (``signoff run
+signoff/hsdsch_harq_eco.toml --only lock,design,bench,coverage,mutants``):
+lines 97.95%, branches 97.29%, mutants 28 of 30 over all modules and 17 of
+20 in control logic. The survivors 26, 28, 96 and 101 are release 1.1's
+(section 1.5). Mutant 99 loads harq_param's systematic product in every
+state instead of in PRODUCT alone. No test can see it, because the divider
+takes its dividend only in DIVIDE, which always follows PRODUCT with the
+same inputs. The tool proved it equivalent on release 1.1 in 0.26 s and ran
+out of time on the patched RTL, so it counts as a survivor there. Mutant
+24, a survivor of release 1.1, was proved equivalent on the patched RTL.
+
+The bench names its runs by the plusarg entries' "name" field, a form that
+the sign-off command reads but does not document, so that the runs keep
+release 1.1's names (the power workload is the run test=workload).
+
+2.2 Gate-level Patch
+--------------------
+
+The change reaches nine registers of the netlist, bit 0 of each combined
+value ``u_combine.cmb_value`` (stream s and lane l at bit 15 s + 5 l). With
+D the released next state and E the erased flag of the position
+(``u_combine.taken_sum`` bit 33 s + 11 l + 10):
+
+   D0' = D0 | (D4 & ~D3 & ~D2 & ~D1 & ~E)
+
+A received position gives 10000 exactly when its total is -16 or less, and
+an erased position on a retransmission passes the stored value, which the
+flag keeps out. Every other register keeps its next state. Each value gets
+a ``nor4_1`` (D1, D2, D3, E) and an ``a21o_1`` that drives the register's D
+pin, 18 cells in all, named ``eco_sat_s<stream>_l<lane>_*``.
+
+The patch was first applied to release 1.1's synthesized netlist and
+compared with the patched RTL's own synthesis (``signoff run --only equiv``
+on a scratch configuration): 6 of 6 items passed in 45 s. The unpatched
+netlist against the same synthesis failed at exactly the nine registers
+``u_combine.cmb_value[0]``, ``[5]`` to ``[40]``.
+
+``eco/saturation_eco.tcl`` applies the patch to release 1.1's
+``6_final.odb``:
+
+1. The fillers within 20 um of each patched register are taken out, and
+   every released cell is locked.
+2. The 18 cells are placed at their registers and legalized with one free
+   site on each side, so that no released cell's pin access changes.
+3. Only the nets whose pins changed lose their wires. Incremental global
+   routing guides just those, and one detailed route keeps every other wire
+   as it reads it, with antenna rounds as in the released routing session.
+4. Fillers are placed again in the gaps (``ECO_FILLER_*``), and the flow's
+   own finishing steps write the final database and GDS in the variant
+   ``eco``.
+
+Run r18's probe stopped with DRT-1231 on the reset pin of a flop that it had
+not touched, after it had resized twenty buffers in place and legalized them
+against their neighbours. A wider cell legalized against a released one
+changes that cell's pin access, and the router then has to reach a pin that
+no longer has an access point. The probe's second route then routed every
+net again. The patch cells here are legalized only into freed filler sites,
+with a free site on each side. A trial of the same script on a small block
+(the flow's own gcd at 15% utilization, six patch cells) routed clean in
+four passes and changed the wires of 20 of 501 nets.
+

@@ -89,7 +89,7 @@ for {set stream 0} {$stream < 3} {incr stream} {
 
 # Only the fillers near each value's bit-0 register make way, so that the
 # rest of the filler pattern stays as released
-set window 8000
+set window 20000
 set removed_fillers 0
 foreach value $values {
   set anchor [[lindex [lindex $value 2] 0] getBBox]
