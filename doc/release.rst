@@ -543,3 +543,31 @@ with a free site on each side. A trial of the same script on a small block
 (the flow's own gcd at 15% utilization, six patch cells) routed clean in
 four passes and changed the wires of 20 of 501 nets.
 
+2.3 State of the ECO Database
+-----------------------------
+
+Run r21 applied the patch to run r20's database, which is release 1.1 as
+rebuilt from an empty build folder (record ``r21_saturation_eco.rst``). The
+18 cells were placed beside their registers after 1,457 fillers were taken
+out, and 72 nets lost their wires. The detailed route then stopped in its
+first pass with DRT-1231 on the reset pin of ``u_combine.write_row[24]``,
+a flop 660 um from the patch that nothing moved, and the same pin on which
+run r18's probe stopped. In a new session the router rips up and routes
+again the nets beside the violations that it reads in the released wires,
+and this flop's reset pin has no access point in that session's pin access.
+Reusing the released access points (``-no_pin_access``) crashed, because
+the database keeps none.
+
+Release 1.2 therefore has no routed database yet, and its sign-off run
+(``signoff/hsdsch_harq_eco.toml``), its [frozen] figures, its hand-off
+views and ``make signoff`` on both releases have not run. The item stands
+in the pending list as release_1_2_eco_route.
+
+2.4 Continuous Integration
+--------------------------
+
+CI at ``6ad978f`` in a fresh clone with an empty HOME and ``NUM_CORES=3``
+gave "ci: 8 passed, 0 failed" in 32 minutes, while run r20's global routing
+and detailed routing ran beside it on the same machine. The two new steps
+are the patched copy (``make eco-src``) and its bench and coverage; the
+mutants of the patched design run in ``make signoff``.

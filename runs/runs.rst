@@ -44,7 +44,8 @@ r16    routed, signoff     +1.164    0         +0.064  0          0      46.044%
 r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    not recorded      Liberty levels: 5.00 ns; boxes triple wire
 r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29% GRT        placement levers leave utilization over 46%
 r19    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     rebuilt on a new machine; express lines 5.18 ns
-r20    tree (running)      later     later     later   later      later  44.677% place     starting utilization held at placement
+r20    routed              n/a       n/a       n/a     0          0      46.044% final     rebuilt release 1.1; starting utilization met
+r21    ECO placement       n/a       n/a       n/a     n/a        n/a    18 cells added    ECO route stops with DRT-1231 off the patch
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -84,9 +85,8 @@ func ss, the worst hold at ff over both modes); its express-line trials
 read 5.179 ns of insertion at ss with placement parasitics, against 5.170
 ns for r19's own tree. Record: ``r19_rebuild_express_lines.rst``.
 The r20 row is ``make final`` at ``7be3f5e`` from an empty build folder
-at twelve threads, which had finished the tree and was in global routing
-when this row was written. ``make utilization-report`` on its databases
-reads 43.777% after the floorplan, 44.677% after placement and 45.025%
-after the tree, the figures of run r16, and ``make check-floorplan`` passes
-on its placed database. The figures marked later follow when the run ends.
-There is no record of r20 yet.
+at twelve threads. Its router ended with no violation, and ``make
+utilization-report`` reads the figures of run r16 at every stage. Record:
+``r20_rebuild_release_1_1.rst``. The r21 row is the release 1.2 ECO on
+r20's database: its patch cells were placed and its route stopped
+(record ``r21_saturation_eco.rst``).

@@ -19,14 +19,23 @@ east edges, and the logic fills one area between them.
 
 ## Status
 
-Release 1.1 is commit `691549a`, the layout of run r16, which run r19
-rebuilt figure for figure from an empty build folder. Its release run of
+Release 1.1 is commit `691549a`, the layout of run r16, which runs r19 and
+r20 rebuilt figure for figure from an empty build folder. Its release run of
 the sign-off command gives SIGNOFF PASS (31 passed). The block is not
 signed off, because `make signoff` also runs the project's own checks and
 the clock check misses the clk_core insertion at ss. The release notes
-give the runs, verdicts and causes in full. Release 1.2, in preparation,
-clamps the IR soft values to -15 to 15 (specification, section 6) by an ECO
-on the routed database of release 1.1.
+give the runs, verdicts and causes in full.
+
+Release 1.2 clamps the IR soft values to -15 to 15 (specification, section
+6) by an ECO on release 1.1's routed database (`make eco`). Its patched RTL,
+model, bench and cases pass on the patched design and fail on release 1.1
+(release notes, section 2.1), and its gate-level patch proves equal to the
+patched RTL's synthesis. Release 1.2 is not yet routed: the ECO's detailed
+route in a new session stops with DRT-1231 on an untouched flop 660 um from
+the patch (run r21), so it has no sign-off verdict, no hand-off views and no
+`make signoff` run yet. The figures below are release 1.1's. This README's
+figures come from commit `7be3f5e` and later commits up to the one that
+carries it.
 
 ## Targets and Results
 
@@ -63,6 +72,8 @@ release 1.1 and the run and commit that measured each.
 
 ## Open Items and Known Weaknesses
 
+* Release 1.2's ECO is placed but not routed (run r21, pending row
+  release_1_2_eco_route).
 * clk_core insertion at ss is 4.903 ns against 3.5 ns on run r16. Each
   level of a region's tree spans its region, and the regions that own SRAMs
   span 1.5 to 3 mm. Trials in runs r17 and r19 gained at most 0.168 ns.
