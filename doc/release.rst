@@ -556,7 +556,11 @@ run r18's probe stopped. In a new session the router rips up and routes
 again the nets beside the violations that it reads in the released wires,
 and this flop's reset pin has no access point in that session's pin access.
 Reusing the released access points (``-no_pin_access``) crashed, because
-the database keeps none.
+the database keeps none. With that reset net's wire removed as well, the
+route stopped later in the same pass on the reset pin of
+``u_readout.g_stream[0].head[2]``, another untouched flop. The next attempt
+holds every released net as special wiring in a scratch session and routes
+only the changed nets (run r21's record).
 
 Release 1.2 therefore has no routed database yet, and its sign-off run
 (``signoff/hsdsch_harq_eco.toml``), its [frozen] figures, its hand-off

@@ -67,10 +67,22 @@ Attempt                              Result
 ``detailed_route -no_pin_access``,   crash in ``GuideProcessor::coverPins``
 to reuse the released access         (vector index): the database keeps no
                                      access points to reuse
-The reset net's wire removed with    see below
-the changed nets (the sign-off
-command's notes on ECOs)
+The reset net's wire removed with    stops later in the first pass (599
+the changed nets (the sign-off       violations at 80%) with DRT-1231 on
+command's notes on ECOs)             ``u_readout.g_stream[0].head[2]``
+                                     RESET_B, another untouched reset pin
 ===================================  ===========================================
+
+Both stops are on the reset pin of an untouched ``sdfrtp`` or ``dfrtp``
+flop, so the fault is general: in a new session the router finds several
+hundred violations in the released wires that the routing session did not
+report, rips up the nets beside them, and the reset pins of some flops have
+no access point in that session. Removing one net at a time does not
+converge. The next attempt is the held-wire route of the sign-off command's
+notes on ECOs: in a scratch session from the DEF, every released net made
+special with its wires as special wires, only the changed nets routed, and
+their wires spliced into the patched database. It was not started, for lack
+of time in this session.
 
 Not done in this run: the ECO database, its sign-off run, its hand-off
 views and ``make signoff`` from a clean checkout. Release 1.2 therefore has
