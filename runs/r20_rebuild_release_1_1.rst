@@ -45,3 +45,15 @@ fails with 46.678%.
 final report and GDS merge again (about ten minutes), because the content
 stamps date ``6_1_fill.odb`` after the report's log. The rewritten database
 is the same one.
+
+The sign-off command ran on r20's final database with ``-j 3`` (``signoff
+run signoff/hsdsch_harq.toml -D variant=base``, 91 minutes, beside the ECO
+trials of run r21), after ``make handoff`` had rebuilt the hand-off views
+(11 minutes)::
+
+   SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal run r16's: setup slack +1.164 ns, hold slack +0.064 ns,
+power 82.596 mW, 67,044 cells after synthesis, and the committed timing
+models rebuilt within tolerance (rebuilt 3 of 3). The own checks of ``make
+signoff`` (clock check, scan shift, four-state check) were not run on r20.

@@ -44,7 +44,7 @@ r16    routed, signoff     +1.164    0         +0.064  0          0      46.044%
 r17    tree trials (r16)   n/a       n/a       n/a     n/a        n/a    not recorded      Liberty levels: 5.00 ns; boxes triple wire
 r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29% GRT        placement levers leave utilization over 46%
 r19    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     rebuilt on a new machine; express lines 5.18 ns
-r20    routed              n/a       n/a       n/a     0          0      46.044% final     rebuilt release 1.1; starting utilization met
+r20    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     rebuilt release 1.1; starting utilization met
 r21    ECO placement       n/a       n/a       n/a     n/a        n/a    18 cells added    ECO route stops with DRT-1231 off the patch
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 

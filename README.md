@@ -21,7 +21,8 @@ east edges, and the logic fills one area between them.
 
 Release 1.1 is commit `691549a`, the layout of run r16, which runs r19 and
 r20 rebuilt figure for figure from an empty build folder. Its release run of
-the sign-off command gives SIGNOFF PASS (31 passed). The block is not
+the sign-off command gives SIGNOFF PASS (31 passed), as does the sign-off
+run on r20's rebuild (runs, record of r20). The block is not
 signed off, because `make signoff` also runs the project's own checks and
 the clock check misses the clk_core insertion at ss. The release notes
 give the runs, verdicts and causes in full.
