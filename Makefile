@@ -327,16 +327,35 @@ eco-synth: eco-src sram-views
 	fi
 
 # The gate-level patch on release 1.1's routed database, then the flow's
-# own finishing steps and GDS in the variant eco
+# own finishing steps and GDS in the variant eco. Three steps: the patch
+# and its placement (eco/saturation_eco.tcl), the changed nets routed in a
+# scratch session that holds every other wire (eco/hold_route.py), and
+# their wires spliced into the patched database (eco/def_wires.py,
+# eco/splice_eco.tcl).
 ECO_THREADS ?= $(NUM_CORES)
+ECO_WORK    := $(BUILD)/eco/work
+ECO_SCRIPTS := eco/saturation_eco.tcl eco/hold_route.py eco/def_wires.py eco/splice_eco.tcl flow/fastroute.tcl
 eco: final eco-synth
-	stamp=$$(cat $(RESULTS)/.stamp_finish $(ECO_RESULTS)/.stamp_eco_synth eco/saturation_eco.tcl | sha256sum | cut -d' ' -f1); \
+	stamp=$$(cat $(RESULTS)/.stamp_finish $(ECO_RESULTS)/.stamp_eco_synth $(ECO_SCRIPTS) | sha256sum | cut -d' ' -f1); \
 	if [ -s $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/.stamp_eco 2>/dev/null)" = "$$stamp" ]; then \
 	  echo "eco: ECO database is current"; \
 	else \
-	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/.stamp_eco && \
-	  ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(BUILD)/eco/reports \
-	    $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/saturation_eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+	  rm -rf $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/.stamp_eco $(ECO_WORK) && \
+	  mkdir -p $(ECO_WORK) $(WORK_HOME)/logs/sky130hd/hsdsch_harq/$(ECO_VARIANT) && \
+	  ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_WORK)/placed.odb ECO_WORK=$(ECO_WORK) ECO_REPORTS=$(BUILD)/eco/reports \
+	    $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/saturation_eco.tcl RUN_LOG_NAME_STEM=5_eco_place && \
+	  status=1; \
+	  for round in 1 2 3 4 5; do \
+	    ECO_WORK=$(ECO_WORK) ECO_THREADS=$(ECO_THREADS) \
+	      openroad -python -no_init -no_splash -exit eco/hold_route.py 2>&1 \
+	      | tee $(WORK_HOME)/logs/sky130hd/hsdsch_harq/$(ECO_VARIANT)/5_eco_hold_route_$$round.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    [ $$status -eq 3 ] || break; \
+	  done; \
+	  test $$status -eq 0 && \
+	  python3 eco/def_wires.py $(ECO_WORK)/routed.def $(ECO_WORK)/routed_nets.txt $(ECO_WORK)/wires.tcl && \
+	  ECO_IN=$(ECO_WORK)/placed.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_WORK=$(ECO_WORK) ECO_REPORTS=$(BUILD)/eco/reports \
+	    $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/splice_eco.tcl RUN_LOG_NAME_STEM=5_eco_splice && \
 	  test -s $(ECO_RESULTS)/5_route.odb && \
 	  cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 	  $(MAKE) eco-finish && \

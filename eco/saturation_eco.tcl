@@ -184,45 +184,43 @@ foreach inst $new_insts {
 utl::report "eco: [llength $new_insts] cells added, $removed_fillers fillers taken out, [dict size $touched_nets] nets to route"
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Changed nets, and the scratch session's inputs
 # ----------------------------------------------------------------------------
 
-source $::env(HARQ_FLOW_DIR)/fastroute.tcl
-foreach layer {met1 met2 met3 met4} adjustment $::env(HARQ_GRT_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Only the nets whose pins changed lose their wires; global routing then
-# guides just those, and the router keeps every other wire as it reads it
-global_route -start_incremental
+# Only the nets whose pins changed lose their wires. A router started on
+# this database re-reads every released wire and rips up nets beside the
+# violations that it reads there, so that reset pins far from the patch
+# lose their wires and then find no access point (runs r18 and r21). The
+# changed nets are therefore routed in a scratch session that holds every
+# other net as fixed special wiring (eco/hold_route.py), and their wires are
+# spliced back into this database (eco/splice_eco.tcl).
+set work $::env(ECO_WORK)
+file mkdir $work
+set names [open $work/changed_nets.txt w]
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $names $name
 }
-global_route -end_incremental
+close $names
 
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_route_drc.rpt]
-detailed_route {*}$route_args
-
-# Antenna rounds as in the released routing session
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  incr antenna_rounds
-  if {![repair_antennas]} {
-    break
-  }
-  detailed_route {*}$route_args
+set cells [open $work/new_cells.txt w]
+foreach inst $new_insts {
+  puts $cells [$inst getName]
 }
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.log]
-utl::report "eco: $antenna_rounds antenna rounds, $antenna_nets nets left"
+close $cells
 
-# ----------------------------------------------------------------------------
-# Fill and database
-# ----------------------------------------------------------------------------
+set lefs [open $work/lefs.txt w]
+puts $lefs [join [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] "\n"]
+close $lefs
 
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-check_placement -verbose
+# The flow's routing settings, for the scratch session outside the flow
+set settings [open $work/route_settings.txt w]
+puts $settings "fastroute $::env(HARQ_FLOW_DIR)/fastroute.tcl"
+puts $settings "adjustment $::env(HARQ_GRT_ADJUSTMENT)"
+close $settings
 
+write_def $work/placed.def
 write_db $::env(ECO_OUT)

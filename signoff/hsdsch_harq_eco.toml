@@ -186,11 +186,40 @@ reason = "held by the core while its acknowledge is up; the AHB side takes them 
 
 # The ECO adds the clamp at the cmb_value registers of harq_combine and
 # leaves ports, pins, outline, the clock tree and every released cell where
-# they were
+# they were. Fillers and antenna diodes are not counted as cells here.
 [frozen]
 start  = "build/flow/results/sky130hd/hsdsch_harq/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-reason = "release 1.2 changes only the saturation of the combined values, as a gate-level patch on release 1.1's routed database"
+except = ["u_combine.cmb_value[0]", "u_combine.cmb_value[5]", "u_combine.cmb_value[10]",
+          "u_combine.cmb_value[15]", "u_combine.cmb_value[20]", "u_combine.cmb_value[25]",
+          "u_combine.cmb_value[30]", "u_combine.cmb_value[35]", "u_combine.cmb_value[40]"]
+reason = "release 1.2 changes only the saturation of the combined values, as a gate-level patch on release 1.1's routed database; the excepted registers are bit 0 of the nine combined values, whose next state the patch changes (D0' = D0 | (D4 & ~D3 & ~D2 & ~D1 & ~erased), release notes section 2.2), and equiv proves their new logic against the patched RTL"
+
+# Bounds of the change: two cells a combined value (nor4_1 and a21o_1) for
+# nine values; no released cell removed, moved or resized; the nets whose
+# pins changed (five D nets and the erased flag of each value, and its two
+# new nets: 72) and the released nets that eco/hold_route.py reroutes
+# because they pass over a new cell on li1 or met1 or block a changed net
+# (28 in run r22), 100 in all
+[[goal]]
+figure = "cells_added"
+max = 18
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
 
 # ----------------------------------------------------------------------------
 # Hand-off timing models
