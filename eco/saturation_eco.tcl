@@ -13,6 +13,13 @@
 # A received position saturates to 10000 exactly when its total is -16 or
 # less. An erased position on a retransmission passes the old value
 # through, so the erased flag must block the patch there.
+#
+# The erased flag's register (u_combine.taken_sum, an sdfxtp_1 or _2) lies
+# 200 um or more from the value's bit-0 register, and run r22 took the flag
+# straight to the patch: the flag of stream 2, lane 2 then broke the ss
+# capacitance and slew limits (107.8 fF against 102.5, 1.573 ns against 1).
+# Each patch therefore reads the flag through a buf_2 beside the flag's
+# register, which adds one buffer input to the register's net.
 
 source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
 
@@ -67,6 +74,7 @@ set sum_bits  11
 
 set detect_master [find_master sky130_fd_sc_hd__nor4_1]
 set clamp_master  [find_master sky130_fd_sc_hd__a21o_1]
+set flag_master   [find_master sky130_fd_sc_hd__buf_2]
 
 set registers [register_bits $block {u_combine.cmb_value u_combine.taken_sum}]
 set values {}
@@ -87,12 +95,16 @@ for {set stream 0} {$stream < 3} {incr stream} {
 # Room beside the registers
 # ----------------------------------------------------------------------------
 
-# Only the fillers near each value's bit-0 register make way, so that the
-# rest of the filler pattern stays as released
+# Only the fillers near each value's bit-0 register and its erased-flag
+# register make way, so that the rest of the filler pattern stays as
+# released
 set window 20000
 set removed_fillers 0
+set anchors {}
 foreach value $values {
-  set anchor [[lindex [lindex $value 2] 0] getBBox]
+  lappend anchors [[lindex [lindex $value 2] 0] getBBox] [[lindex $value 3] getBBox]
+}
+foreach anchor $anchors {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
       continue
@@ -134,14 +146,20 @@ foreach value $values {
 
   set low_net   [odb::dbNet_create $block ${name}_low]
   set bit_net   [odb::dbNet_create $block ${name}_bit0]
+  set flag_net  [odb::dbNet_create $block ${name}_erased]
+  set flag      [odb::dbInst_create $block $flag_master ${name}_flag]
   set detect    [odb::dbInst_create $block $detect_master ${name}_detect]
   set clamp     [odb::dbInst_create $block $clamp_master ${name}_clamp]
+
+  # The erased flag, buffered beside its register
+  [$flag findITerm A] connect $erased_net
+  [$flag findITerm X] connect $flag_net
 
   # low = ~D1 & ~D2 & ~D3 & ~erased
   [$detect findITerm A] connect [lindex $data 1]
   [$detect findITerm B] connect [lindex $data 2]
   [$detect findITerm C] connect [lindex $data 3]
-  [$detect findITerm D] connect $erased_net
+  [$detect findITerm D] connect $flag_net
   [$detect findITerm Y] connect $low_net
 
   # D0' = (low & D4) | D0
@@ -154,13 +172,13 @@ foreach value $values {
   [$register findITerm D] disconnect
   [$register findITerm D] connect $bit_net
 
-  lassign [inst_center $register] x y
-  foreach inst [list $detect $clamp] {
+  foreach {inst anchor} [list $flag $erased $detect $register $clamp $register] {
+    lassign [inst_center $anchor] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend new_insts $inst
   }
-  foreach net [concat $data [list $erased_net $low_net $bit_net]] {
+  foreach net [concat $data [list $erased_net $flag_net $low_net $bit_net]] {
     dict set touched_nets [$net getName] $net
   }
 }

@@ -195,15 +195,16 @@ except = ["u_combine.cmb_value[0]", "u_combine.cmb_value[5]", "u_combine.cmb_val
           "u_combine.cmb_value[30]", "u_combine.cmb_value[35]", "u_combine.cmb_value[40]"]
 reason = "release 1.2 changes only the saturation of the combined values, as a gate-level patch on release 1.1's routed database; the excepted registers are bit 0 of the nine combined values, whose next state the patch changes (D0' = D0 | (D4 & ~D3 & ~D2 & ~D1 & ~erased), release notes section 2.2), and equiv proves their new logic against the patched RTL"
 
-# Bounds of the change: two cells a combined value (nor4_1 and a21o_1) for
-# nine values; no released cell removed, moved or resized; the nets whose
-# pins changed (five D nets and the erased flag of each value, and its two
-# new nets: 72) and the released nets that eco/hold_route.py reroutes
-# because they pass over a new cell on li1 or met1 or block a changed net
-# (28 in run r22), 100 in all
+# Bounds of the change: three cells a combined value (a buf_2 for the
+# erased flag beside its register, a nor4_1 and an a21o_1 at the bit-0
+# register) for nine values; no released cell removed, moved or resized;
+# the nets whose pins changed (five D nets, the erased flag and three new
+# nets of each value: 81) and the released nets that eco/hold_route.py
+# reroutes because they pass over a new cell on li1 or met1 or block a
+# changed net (43 in run r23), 124 in all
 [[goal]]
 figure = "cells_added"
-max = 18
+max = 27
 
 [[goal]]
 figure = "cells_removed"
@@ -219,7 +220,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 124
 
 # ----------------------------------------------------------------------------
 # Hand-off timing models
