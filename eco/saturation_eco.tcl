@@ -19,7 +19,13 @@
 # straight to the patch: the flag of stream 2, lane 2 then broke the ss
 # capacitance and slew limits (107.8 fF against 102.5, 1.573 ns against 1).
 # Each patch therefore reads the flag through a buf_2 beside the flag's
-# register, which adds one buffer input to the register's net.
+# register, which adds one buffer input to the register's net. For the same
+# reason a data tap (D1 to D4) whose driver is a logic gate, not a buffer,
+# and lies more than 50 um from the bit-0 register is read through a buf_2
+# beside that driver: run r23 took D3 of stream 0, lane 0 straight from an
+# a21oi_1 185 um away and broke its ss limits (46.22 fF against 44.87,
+# 1.522 ns against 1). Buffers that repair placed on the data nets drive
+# such branches within the limits in run r23.
 
 source $::env(HARQ_FLOW_DIR)/clock_utils.tcl
 
@@ -91,6 +97,32 @@ for {set stream 0} {$stream < 3} {incr stream} {
   }
 }
 
+# Data taps read through a buffer beside their driver: value index and bit
+# to the driver instance
+set tap_distance 50000
+set taps {}
+foreach value $values {
+  lassign $value stream lane bits erased
+  set anchor [lindex $bits 0]
+  for {set bit 1} {$bit < $soft_bits} {incr bit} {
+    set driver "NULL"
+    foreach iterm [[pin_net [lindex $bits $bit] D] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match *buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_center $driver] dx dy
+    lassign [inst_center $anchor] ax ay
+    if {abs($dx - $ax) + abs($dy - $ay) > $tap_distance} {
+      dict set taps $stream,$lane,$bit $driver
+    }
+  }
+}
+utl::report "eco: [dict size $taps] data taps buffered beside their drivers"
+
 # ----------------------------------------------------------------------------
 # Room beside the registers
 # ----------------------------------------------------------------------------
@@ -103,6 +135,9 @@ set removed_fillers 0
 set anchors {}
 foreach value $values {
   lappend anchors [[lindex [lindex $value 2] 0] getBBox] [[lindex $value 3] getBBox]
+}
+dict for {key driver} $taps {
+  lappend anchors [$driver getBBox]
 }
 foreach anchor $anchors {
   foreach inst [$block getInsts] {
@@ -143,6 +178,24 @@ foreach value $values {
     lappend data [pin_net $register D]
   }
   set erased_net [pin_net $erased Q]
+
+  # Taps of D1 to D4 through a buffer beside a distant gate driver
+  for {set bit 1} {$bit < $soft_bits} {incr bit} {
+    if {![dict exists $taps $stream,$lane,$bit]} {
+      continue
+    }
+    set driver  [dict get $taps $stream,$lane,$bit]
+    set tap_net [odb::dbNet_create $block ${name}_d${bit}]
+    set tap     [odb::dbInst_create $block $flag_master ${name}_tap${bit}]
+    [$tap findITerm A] connect [lindex $data $bit]
+    [$tap findITerm X] connect $tap_net
+    lassign [inst_center $driver] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    lappend new_insts $tap
+    dict set touched_nets [[lindex $data $bit] getName] [lindex $data $bit]
+    lset data $bit $tap_net
+  }
 
   set low_net   [odb::dbNet_create $block ${name}_low]
   set bit_net   [odb::dbNet_create $block ${name}_bit0]

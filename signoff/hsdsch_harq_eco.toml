@@ -197,14 +197,16 @@ reason = "release 1.2 changes only the saturation of the combined values, as a g
 
 # Bounds of the change: three cells a combined value (a buf_2 for the
 # erased flag beside its register, a nor4_1 and an a21o_1 at the bit-0
-# register) for nine values; no released cell removed, moved or resized;
-# the nets whose pins changed (five D nets, the erased flag and three new
-# nets of each value: 81) and the released nets that eco/hold_route.py
-# reroutes because they pass over a new cell on li1 or met1 or block a
-# changed net (43 in run r23), 124 in all
+# register) for nine values, and a buf_2 beside each distant gate that
+# drives a data tap (8 in run r24): 35; no released cell removed, moved or
+# resized; the nets whose pins changed (five D nets, the erased flag and
+# three new nets of each value, and a new net for each tap buffer: 89) and
+# the released nets that eco/hold_route.py reroutes because they pass over
+# a new cell on li1 or met1 or block a changed net (58 in run r24), 147 in
+# all
 [[goal]]
 figure = "cells_added"
-max = 27
+max = 35
 
 [[goal]]
 figure = "cells_removed"
@@ -220,7 +222,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 124
+max = 147
 
 # ----------------------------------------------------------------------------
 # Hand-off timing models
