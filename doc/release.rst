@@ -511,63 +511,164 @@ A received position gives 10000 exactly when its total is -16 or less, and
 an erased position on a retransmission passes the stored value, which the
 flag keeps out. Every other register keeps its next state. Each value gets
 a ``nor4_1`` (D1, D2, D3, E) and an ``a21o_1`` that drives the register's D
-pin, 18 cells in all, named ``eco_sat_s<stream>_l<lane>_*``.
+pin, and reads E through a ``buf_2`` beside the flag's register. A data
+tap (D1 to D4) whose driver is a logic gate more than 50 um from the
+bit-0 register is read through a ``buf_2`` beside that gate (eight taps),
+35 cells in all, named ``eco_sat_s<stream>_l<lane>_*``. The flag
+registers lie 200 um or more from the bit-0 registers: without the flag
+buffers the flag of stream 2, lane 2 broke the capacitance and slew limits
+at ss (run r22), and without the tap buffers D3 of stream 0, lane 0 did,
+from an ``a21oi_1`` 185 um away (run r23).
 
-The patch was first applied to release 1.1's synthesized netlist and
-compared with the patched RTL's own synthesis (``signoff run --only equiv``
+The patch, then still without the flag buffers, was first applied to
+release 1.1's synthesized netlist and compared with the patched RTL's own
+synthesis (``signoff run --only equiv``
 on a scratch configuration): 6 of 6 items passed in 45 s. The unpatched
 netlist against the same synthesis failed at exactly the nine registers
 ``u_combine.cmb_value[0]``, ``[5]`` to ``[40]``.
 
-``eco/saturation_eco.tcl`` applies the patch to release 1.1's
-``6_final.odb``:
+``make eco`` applies the patch to release 1.1's ``6_final.odb`` in three
+steps:
 
-1. The fillers within 20 um of each patched register are taken out, and
-   every released cell is locked.
-2. The 18 cells are placed at their registers and legalized with one free
-   site on each side, so that no released cell's pin access changes.
-3. Only the nets whose pins changed lose their wires. Incremental global
-   routing guides just those, and one detailed route keeps every other wire
-   as it reads it, with antenna rounds as in the released routing session.
-4. Fillers are placed again in the gaps (``ECO_FILLER_*``), and the flow's
-   own finishing steps write the final database and GDS in the variant
-   ``eco``.
+1. ``eco/saturation_eco.tcl``: the fillers within 20 um of each patched
+   register, flag register and tap driver are taken out and every released
+   cell is locked; the 35 cells are placed at their
+   registers and drivers and legalized with one free site on each side;
+   the 89 nets whose pins changed (five D nets and the erased flag of each
+   value, its three new nets, and the output of each tap buffer) lose
+   their wires. It writes the patched database and its DEF.
+2. ``eco/hold_route.py``: a scratch session from that DEF holds every other
+   net as special wiring, each released wire and via a fixed special
+   shape, and routes only the changed nets, with released nets that block
+   them (below). Once the nets route clean, the flow's antenna repair adds
+   diodes in free sites and the router connects them.
+3. ``eco/def_wires.py`` turns the routed nets' wiring in the scratch DEF
+   into wire-encoder calls, and ``eco/splice_eco.tcl`` places the diodes,
+   draws those nets again in the patched database, checks their antennas
+   and places fillers (``ECO_FILLER_*``). The flow's own finishing steps
+   then write the final database and GDS in the variant ``eco``.
 
-Run r18's probe stopped with DRT-1231 on the reset pin of a flop that it had
-not touched, after it had resized twenty buffers in place and legalized them
-against their neighbours. A wider cell legalized against a released one
-changes that cell's pin access, and the router then has to reach a pin that
-no longer has an access point. The probe's second route then routed every
-net again. The patch cells here are legalized only into freed filler sites,
-with a free site on each side. A trial of the same script on a small block
-(the flow's own gcd at 15% utilization, six patch cells) routed clean in
-four passes and changed the wires of 20 of 501 nets.
+A router started on the routed database itself does not serve. Runs r18
+and r21 stopped in the first pass with DRT-1231 on reset pins far from any
+change: such a router reads every released wire as its own, routes the
+whole block again and rips up nets where it reads violations, and some
+reset pins have no access point in that session. Taking every filler out
+first changed nothing (run r22's trials), and reusing the released access
+points crashed (run r21). Destroying every signal wire and keeping the
+guides restarts the whole block's routing, and the held-wire route was
+chosen instead, so that every released wire stays as it was.
+
+Released nets are rerouted only where they stand in the way. A held met1
+wire over a new cell's pin leaves it no via landing, so nets whose li1 or
+met1 wires cross a new cell are rerouted from the start, and held nets
+named in a round's violations are rerouted in a new round, each round a
+session of its own (rerouting within the session gave DRT-0218). Rerouted
+nets can break the antenna rule where their old wires did not, which is
+why the diodes are added in the scratch session, where the router can
+still connect them.
 
 2.3 State of the ECO Database
 -----------------------------
 
-Run r21 applied the patch to run r20's database, which is release 1.1 as
-rebuilt from an empty build folder (record ``r21_saturation_eco.rst``). The
-18 cells were placed beside their registers after 1,457 fillers were taken
-out, and 72 nets lost their wires. The detailed route then stopped in its
-first pass with DRT-1231 on the reset pin of ``u_combine.write_row[24]``,
-a flop 660 um from the patch that nothing moved, and the same pin on which
-run r18's probe stopped. In a new session the router rips up and routes
-again the nets beside the violations that it reads in the released wires,
-and this flop's reset pin has no access point in that session's pin access.
-Reusing the released access points (``-no_pin_access``) crashed, because
-the database keeps none. With that reset net's wire removed as well, the
-route stopped later in the same pass on the reset pin of
-``u_readout.g_stream[0].head[2]``, another untouched flop. The next attempt
-holds every released net as special wiring in a scratch session and routes
-only the changed nets (run r21's record).
+Run r24 (``make eco`` with the patch of ``f9f8dc3`` on run r20's
+database, 34 minutes at twelve threads; record ``r24_saturation_eco_tap_buffers.rst``)
+routed 147 nets, 89 changed and 58 released (46 crossing a new cell, 12
+more after the first two rounds), with no violation in three rounds, and
+added nine antenna diodes. Runs r22 (``866acea``) and r23 (``ec58d2a``)
+were the same route without the flag buffers and without the tap buffers;
+their sign-off runs failed only the electrical check, each on one long
+patch branch from a weak driver (records ``r22_saturation_eco_route.rst``
+and ``r23_saturation_eco_flag_buffers.rst``).
 
-Release 1.2 therefore has no routed database yet, and its sign-off run
-(``signoff/hsdsch_harq_eco.toml``), its [frozen] figures, its hand-off
-views and ``make signoff`` on both releases have not run. The item stands
-in the pending list as release_1_2_eco_route.
+The ECO's sign-off run on run r24's database (``signoff run
+signoff/hsdsch_harq_eco.toml -D variant=eco -j 12 --record`` at
+``f9f8dc3``) had passed every finished check when this was written, with
+drc and lvs still running::
 
-2.4 Continuous Integration
+   PASS lock, rebuilt (3 of 3), design, size, bench (18 of 18), structure,
+        crossings (9 of 9), equiv (6 of 6), coverage, gatesim (24 of 24),
+        antenna, grid, frozen (8 of 8), placement, macros, power, mutants,
+        parasitics, electrical (19 of 19), slack (42 of 42), corners
+        (12 of 12), clocks, exceptions, constrained, sdc, ir, routing, rtl
+
+The sign-off runs of runs r22 and r23, with the same route, passed drc
+and lvs (r22) and lvs (r23). Worst slack of run r24 by mode and corner,
+from the run's timing reports:
+
+=====  ======  ==========  ==========
+Mode   Corner  Setup (ns)  Hold (ns)
+=====  ======  ==========  ==========
+func   ss      +1.164      +0.584
+func   tt      +4.247      +0.277
+func   ff      +4.799      +0.142
+shift  ss      +20.374     +0.464
+shift  tt      +21.594     +0.186
+shift  ff      +22.094     +0.064
+=====  ======  ==========  ==========
+
+
+2.4 Hand-off Views
+------------------
+
+``make eco-handoff`` wrote the views of release 1.2 from run r22's
+database in ``build/handoff/eco`` (HANDOFF PASS): GDS, abstract LEF, a
+Liberty model and SPEF per corner (ss, tt, ff), the netlist, the SDC of
+both modes and the clk_core trunk as built. ``make eco-liberty`` copied the
+models to ``eco/liberty``, which the ECO's sign-off configuration compares
+with the built ones ([[rebuilt]]).
+
+The trunk as built (run r24) equals release 1.1's (run r20's views) at
+every gate: the same cells at the same places, trunk arrivals equal at
+both corners, and the gate arrivals spread over 0.277 ns at ss and 0.063
+ns at ff in both. The combine and output regions count 2,089 and 454 sinks
+against 2,088 and 452, which matches the antenna diodes on their rerouted
+leaf nets, and the region extremes move by 1 ps (for example output 4.693
+to 4.820 ns at ss against 4.694 to 4.821 ns), which follows from the five
+rerouted clock leaf nets and those diodes. The timing models differ from
+release 1.1's in the last digits of their tables.
+
+2.5 ``make signoff`` on Both Releases
+-------------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh``) builds release 1.1 with
+``make final``, applies the ECO with ``make eco``, builds the hand-off
+views of both databases, and runs the whole sign-off and every own check
+on both side by side. It has not yet run end to end from a clean checkout.
+A run in a fresh clone at ``866acea`` with ``NUM_CORES=12`` reached the
+tree stage after 70 minutes (synthesis, floorplan and placement done) and
+was stopped, because run r22's sign-off failure had made that commit's ECO
+obsolete. From the stage times of runs r20, r23 and r24 on this machine,
+a whole run takes about five and a half hours: ``make final`` about 176
+minutes, ``make eco`` about 20, the two hand-offs about 20, and the two
+sign-off runs side by side at three jobs each about 90.
+
+The steps of ``make signoff`` were run one by one on the databases of this
+session instead (logs not committed):
+
+======================================  ===================================================
+Step                                    Result
+======================================  ===================================================
+Release 1.1 sign-off run (run r20, at   SIGNOFF PASS, 31 passed; not applicable:
+``213205f``, ``-j 3``, 91 min)          frozen, levels, faults
+Release 1.1 own checks on run r20       xcheck PASS (15 control bits known in 2,440 of
+(at ``ec58d2a``)                        2,440 samples); scan shift PASS (8 chains, longest
+                                        1,276 flops); floorplan check PASSED, starting
+                                        utilization on ``3_place`` 44.677% held; clock
+                                        check FAIL, 10 of 11, insertion at ss 4.903 ns
+                                        (the listed miss)
+Release 1.2 sign-off run                see section 2.3
+Release 1.2 own checks on run r24       xcheck PASS (patched design, 15 control bits
+                                        known in 2,440 of 2,440 samples); scan shift PASS
+                                        (8 chains, longest 1,276 flops); floorplan check
+                                        PASSED, utilization 46.047% reported; clock check
+                                        FAIL, 10 of 11, insertion at ss 4.903 ns (the
+                                        listed miss; ff 1.769 ns, skew 0.468 / 0.158 ns,
+                                        trunk 0.277 / 0.062 ns, clock-pin slew 128 ps),
+                                        with the ECO sign-off run's SPEF
+======================================  ===================================================
+
+
+2.6 Continuous Integration
 --------------------------
 
 CI at ``6ad978f`` in a fresh clone with an empty HOME and ``NUM_CORES=3``

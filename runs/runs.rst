@@ -46,6 +46,9 @@ r18    GRT trials (r16)    +0.111    n/a       +0.061  0          n/a    46.29% 
 r19    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     rebuilt on a new machine; express lines 5.18 ns
 r20    routed, signoff     +1.164    0         +0.064  0          0      46.044% final     rebuilt release 1.1; starting utilization met
 r21    ECO placement       n/a       n/a       n/a     n/a        n/a    18 cells added    ECO route stops with DRT-1231 off the patch
+r22    ECO, signoff        +1.164    0         +0.064  n/a        0      18 cells ECO      held-wire ECO route; one flag net over limits
+r23    ECO, signoff        n/a       n/a       n/a     n/a        n/a    27 cells ECO      flags buffered; one data tap over limits
+r24    ECO, signoff        +1.164    0         +0.064  n/a        n/a    35 cells ECO      distant gate taps buffered; electrical met
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -90,3 +93,11 @@ utilization-report`` reads the figures of run r16 at every stage. Record:
 ``r20_rebuild_release_1_1.rst``. The r21 row is the release 1.2 ECO on
 r20's database: its patch cells were placed and its route stopped
 (record ``r21_saturation_eco.rst``).
+Rows r22 to r24 are the release 1.2 ECO on r20's database, routed with
+every released wire held in a scratch session (``make eco`` at
+``866acea``, ``ec58d2a`` and ``f9f8dc3``), each with the ECO's sign-off
+run on its database (setup func ss, the worst hold at ff over both modes;
+r23's run was stopped before its end, so its slack is not recorded here);
+area as the cells that the ECO adds. Records:
+``r22_saturation_eco_route.rst``, ``r23_saturation_eco_flag_buffers.rst``,
+``r24_saturation_eco_tap_buffers.rst``.

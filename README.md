@@ -28,15 +28,20 @@ the clock check misses the clk_core insertion at ss. The release notes
 give the runs, verdicts and causes in full.
 
 Release 1.2 clamps the IR soft values to -15 to 15 (specification, section
-6) by an ECO on release 1.1's routed database (`make eco`). Its patched RTL,
-model, bench and cases pass on the patched design and fail on release 1.1
-(release notes, section 2.1), and its gate-level patch proves equal to the
-patched RTL's synthesis. Release 1.2 is not yet routed: the ECO's detailed
-route in a new session stops with DRT-1231 on an untouched flop 660 um from
-the patch (run r21), so it has no sign-off verdict, no hand-off views and no
-`make signoff` run yet. The figures below are release 1.1's. This README's
-figures come from commit `7be3f5e` and later commits up to the one that
-carries it.
+6) by an ECO on release 1.1's routed database (`make eco`, run r24): 35
+cells added (the clamp of each value, a buffer for each erased flag and
+for eight distant data taps), the 147 nets that the change touches or
+crosses routed with every other released wire held, nine antenna diodes,
+and no released cell moved, removed or resized. Its patched bench fails on
+release 1.1's RTL and passes on the patched RTL.
+The ECO's sign-off run on run r24's database had passed every finished
+check (27 of them, electrical, slack and [frozen] among them) with drc and
+lvs still running when this README was written; its own checks match
+release 1.1's (the clk_core insertion at ss is the same miss).
+`make signoff` has not run end to end from a clean checkout.
+
+This README's figures come from commits `7be3f5e` to the one that carries
+it; each row names its run.
 
 ## Targets and Results
 
@@ -69,12 +74,21 @@ release 1.1 and the run and commit that measured each.
 | Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.51 mV (0.19%), power 82.6 mW on the workload | `make signoff`, r16, `cb15cd8` | met |
 | Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 31 passed; not applicable: frozen, levels, faults | `signoff run --release`, r16, `691549a` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r16 | met |
+| Release 1.2: patched bench on release 1.1's RTL / on the patched RTL | fails / passes | FAIL 8 of 18 / PASS 18 of 18; coverage 97.95% lines, mutants 28 of 30 and 17 of 20 | `signoff run --only` on each RTL, release notes section 2.1 | met |
+| Release 1.2: ECO bounds against release 1.1 ([frozen]) | pins, outline, clock tree, placement kept; cells added 35, removed, moved, resized 0; nets rerouted 147 at most | pins, outline, clock tree, placement unchanged; 35 added, 0 removed, moved, resized; logic differs only at the nine patched registers (excepted) | ECO sign-off run, r24, `f9f8dc3` | met |
+| Release 1.2: whole `signoff run` on the ECO database | SIGNOFF PASS | every finished check passed (27); drc and lvs running at this commit | ECO sign-off run, r24, `f9f8dc3` | open |
+| Release 1.2: setup / hold, worst over modes and corners | no violation | setup +1.164 ns func ss, +20.374 ns shift ss; hold +0.142 ns func ff, +0.064 ns shift ff | ECO sign-off run, r24, `f9f8dc3` | met |
 | Notch pins accepted by the turbo decoder's owner | accepted | not accepted | integration notes, pin list | open |
 
 ## Open Items and Known Weaknesses
 
-* Release 1.2's ECO is placed but not routed (run r21, pending row
-  release_1_2_eco_route).
+* Release 1.2: the ECO's sign-off run (run r24) had not ended at this
+  commit (drc and lvs running), and `make signoff` has not run end to end
+  from a clean checkout (about five and a half hours; pending row
+  make_signoff_clean_checkout).
+* The ECO reroutes 58 released nets that cross its new cells or block its
+  changed nets, five of them clock leaf nets, and adds nine antenna
+  diodes (run r24).
 * clk_core insertion at ss is 4.903 ns against 3.5 ns on run r16. Each
   level of a region's tree spans its region, and the regions that own SRAMs
   span 1.5 to 3 mm. Trials in runs r17 and r19 gained at most 0.168 ns.
@@ -105,7 +119,7 @@ its SRAM macros in `$PDK_ROOT`. The main commands are listed below.
 | `make final` | clock trunk and trees, global routing with the last repair, one detailed route with antenna rounds, and the final database with its GDS |
 | `make signoff` | rebuilds release 1.1 to GDS, applies the ECO, builds the hand-off views of both, runs the whole `signoff run` and the own checks on both databases, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
 | `make handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built |
-| `make eco` | release 1.2: applies the patches of `eco/` to a copy of the sources (`make eco-src`), synthesizes the patched RTL (`make eco-synth`), runs the gate-level patch `eco/saturation_eco.tcl` on release 1.1's routed database, and finishes it to GDS in the variant `eco` |
+| `make eco` | release 1.2: applies the patches of `eco/` to a copy of the sources (`make eco-src`), synthesizes the patched RTL (`make eco-synth`), places the gate-level patch on release 1.1's routed database (`eco/saturation_eco.tcl`), routes the changed nets with every released wire held (`eco/hold_route.py`), splices them in (`eco/splice_eco.tcl`), and finishes to GDS in the variant `eco` |
 | `make eco-handoff`, `make eco-liberty` | hand-off views of the ECO database, and the copy of its timing models in `eco/liberty` |
 | `make bench` | the twelve bench runs on the RTL |
 | `make model-check`, `make cases-check` | the reference model's self-check; the generated cases against `tests/cases` |
