@@ -582,18 +582,17 @@ and ``r23_saturation_eco_flag_buffers.rst``).
 
 The ECO's sign-off run on run r24's database (``signoff run
 signoff/hsdsch_harq_eco.toml -D variant=eco -j 12 --record`` at
-``f9f8dc3``) had passed every finished check when this was written, with
-drc and lvs still running::
+``f9f8dc3``, 58 minutes) gives::
 
-   PASS lock, rebuilt (3 of 3), design, size, bench (18 of 18), structure,
-        crossings (9 of 9), equiv (6 of 6), coverage, gatesim (24 of 24),
-        antenna, grid, frozen (8 of 8), placement, macros, power, mutants,
-        parasitics, electrical (19 of 19), slack (42 of 42), corners
-        (12 of 12), clocks, exceptions, constrained, sdc, ir, routing, rtl
+   SIGNOFF PASS hsdsch_harq_eco: 31 passed; not applicable: levels,
+   faults, record
 
-The sign-off runs of runs r22 and r23, with the same route, passed drc
-and lvs (r22) and lvs (r23). Worst slack of run r24 by mode and corner,
-from the run's timing reports:
+Release 1.2 is therefore signed off by the sign-off command on run r24's
+database. Its own checks are those of release 1.1, with the same miss
+(section 2.5).
+
+Worst slack of run r24 by mode and corner, from the run's timing
+reports:
 
 =====  ======  ==========  ==========
 Mode   Corner  Setup (ns)  Hold (ns)
@@ -656,7 +655,8 @@ Release 1.1 own checks on run r20       xcheck PASS (15 control bits known in 2,
                                         utilization on ``3_place`` 44.677% held; clock
                                         check FAIL, 10 of 11, insertion at ss 4.903 ns
                                         (the listed miss)
-Release 1.2 sign-off run                see section 2.3
+Release 1.2 sign-off run (run r24,      SIGNOFF PASS, 31 passed; not applicable: levels,
+``f9f8dc3``, ``-j 12``, 58 min)         faults, record
 Release 1.2 own checks on run r24       xcheck PASS (patched design, 15 control bits
                                         known in 2,440 of 2,440 samples); scan shift PASS
                                         (8 chains, longest 1,276 flops); floorplan check

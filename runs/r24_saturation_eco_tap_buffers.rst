@@ -78,15 +78,19 @@ Sign-off
 --------
 
 ``signoff run signoff/hsdsch_harq_eco.toml -D variant=eco -j 12
---record`` at ``f9f8dc3`` on run r24's database, started at 13:07. At
-13:32 every check that had finished had passed, and drc and lvs were
-still running::
+--record`` at ``f9f8dc3`` on run r24's database took 58 minutes (drc
+alone 57)::
 
-   PASS lock, rebuilt (3 of 3), design, size, bench (18 of 18), structure,
-        crossings (9 of 9), equiv (6 of 6), coverage, gatesim (24 of 24),
-        antenna, grid, frozen (8 of 8), placement, macros, power, mutants,
-        parasitics, electrical (19 of 19), slack (42 of 42), corners
-        (12 of 12), clocks, exceptions, constrained, sdc, ir, routing, rtl
+   SIGNOFF PASS hsdsch_harq_eco: 31 passed; not applicable: levels,
+   faults, record
+
+Its [frozen] figures: cells_added 35, cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 144 (of the 147 nets that the script routed;
+which three it leaves out was not looked up). Among the 31: bench (18 of 18), equiv (6 of 6), frozen (8 of 8), goals
+(11 of 11), electrical (19 of 19), slack (42 of 42), drc (3 of 3), lvs
+(10 of 10), antenna, rebuilt (3 of 3), gatesim (24 of 24) and power (82.6
+mW on the workload). Its ``--record`` wrote 17 figures to
+``runs/signoff.csv`` (rows hsdsch_harq_eco).
 
 The electrical check, which failed in runs r22 and r23, passes with 19 of
 19 items. [frozen] passes with the bounds of the configuration's goals.

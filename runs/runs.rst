@@ -48,7 +48,7 @@ r20    routed, signoff     +1.164    0         +0.064  0          0      46.044%
 r21    ECO placement       n/a       n/a       n/a     n/a        n/a    18 cells added    ECO route stops with DRT-1231 off the patch
 r22    ECO, signoff        +1.164    0         +0.064  n/a        0      18 cells ECO      held-wire ECO route; one flag net over limits
 r23    ECO, signoff        n/a       n/a       n/a     n/a        n/a    27 cells ECO      flags buffered; one data tap over limits
-r24    ECO, signoff        +1.164    0         +0.064  n/a        n/a    35 cells ECO      distant gate taps buffered; electrical met
+r24    ECO, signoff        +1.164    0         +0.064  n/a        0      35 cells ECO      taps buffered; release 1.2 SIGNOFF PASS
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,

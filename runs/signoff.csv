@@ -16,3 +16,20 @@ hsdsch_harq,setup_slack_ns,1.16385
 hsdsch_harq,synth_cells,67044
 hsdsch_harq,timed_endpoints,45533
 hsdsch_harq,wire_length_um,4.81469e+06
+hsdsch_harq_eco,bench_drain_cycles,2477
+hsdsch_harq_eco,bench_first_triple_cycles,9
+hsdsch_harq_eco,bench_lanes,3
+hsdsch_harq_eco,cell_area_um2,735280
+hsdsch_harq_eco,core_area_um2,9.68253e+06
+hsdsch_harq_eco,die_area_um2,9.81563e+06
+hsdsch_harq_eco,drain_excess_cycles,-89.6667
+hsdsch_harq_eco,excepted_endpoints,1539
+hsdsch_harq_eco,exceptions,16
+hsdsch_harq_eco,hold_slack_ns,0.063603
+hsdsch_harq_eco,max_delays_ns,37.666
+hsdsch_harq_eco,period_ns,13.333
+hsdsch_harq_eco,power_mw,82.599
+hsdsch_harq_eco,setup_slack_ns,1.16387
+hsdsch_harq_eco,synth_cells,67087
+hsdsch_harq_eco,timed_endpoints,45533
+hsdsch_harq_eco,wire_length_um,4.81868e+06

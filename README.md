@@ -34,11 +34,9 @@ for eight distant data taps), the 147 nets that the change touches or
 crosses routed with every other released wire held, nine antenna diodes,
 and no released cell moved, removed or resized. Its patched bench fails on
 release 1.1's RTL and passes on the patched RTL.
-The ECO's sign-off run on run r24's database had passed every finished
-check (27 of them, electrical, slack and [frozen] among them) with drc and
-lvs still running when this README was written; its own checks match
-release 1.1's (the clk_core insertion at ss is the same miss).
-`make signoff` has not run end to end from a clean checkout.
+The ECO's sign-off run on run r24's database gives SIGNOFF PASS (31
+passed), and its own checks match release 1.1's (the clk_core insertion at
+ss is the same miss). `make signoff` has not run end to end from a clean checkout.
 
 This README's figures come from commits `7be3f5e` to the one that carries
 it; each row names its run.
@@ -75,16 +73,15 @@ release 1.1 and the run and commit that measured each.
 | Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 31 passed; not applicable: frozen, levels, faults | `signoff run --release`, r16, `691549a` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r16 | met |
 | Release 1.2: patched bench on release 1.1's RTL / on the patched RTL | fails / passes | FAIL 8 of 18 / PASS 18 of 18; coverage 97.95% lines, mutants 28 of 30 and 17 of 20 | `signoff run --only` on each RTL, release notes section 2.1 | met |
-| Release 1.2: ECO bounds against release 1.1 ([frozen]) | pins, outline, clock tree, placement kept; cells added 35, removed, moved, resized 0; nets rerouted 147 at most | pins, outline, clock tree, placement unchanged; 35 added, 0 removed, moved, resized; logic differs only at the nine patched registers (excepted) | ECO sign-off run, r24, `f9f8dc3` | met |
-| Release 1.2: whole `signoff run` on the ECO database | SIGNOFF PASS | every finished check passed (27); drc and lvs running at this commit | ECO sign-off run, r24, `f9f8dc3` | open |
+| Release 1.2: ECO bounds against release 1.1 ([frozen]) | pins, outline, clock tree, placement kept; cells added 35, removed, moved, resized 0; nets rerouted 147 at most | pins, outline, clock tree, placement unchanged; 35 added, 0 removed, moved, resized; 144 nets rerouted; logic differs only at the nine patched registers (excepted) | ECO sign-off run, r24, `f9f8dc3` | met |
+| Release 1.2: whole `signoff run` on the ECO database | SIGNOFF PASS | SIGNOFF PASS, 31 passed; not applicable: levels, faults, record | ECO sign-off run, r24, `f9f8dc3` | met |
 | Release 1.2: setup / hold, worst over modes and corners | no violation | setup +1.164 ns func ss, +20.374 ns shift ss; hold +0.142 ns func ff, +0.064 ns shift ff | ECO sign-off run, r24, `f9f8dc3` | met |
 | Notch pins accepted by the turbo decoder's owner | accepted | not accepted | integration notes, pin list | open |
 
 ## Open Items and Known Weaknesses
 
-* Release 1.2: the ECO's sign-off run (run r24) had not ended at this
-  commit (drc and lvs running), and `make signoff` has not run end to end
-  from a clean checkout (about five and a half hours; pending row
+* Release 1.2: `make signoff` has not run end to end from a clean
+  checkout (about five and a half hours; pending row
   make_signoff_clean_checkout).
 * The ECO reroutes 58 released nets that cross its new cells or block its
   changed nets, five of them clock leaf nets, and adds nine antenna
