@@ -18,7 +18,7 @@ import sys
 
 LLR_MIN          = -8
 LLR_MAX          = 7
-SOFT_MIN         = -16
+SOFT_MIN         = -15
 SOFT_MAX         = 15
 
 TBS_MIN          = 137
@@ -718,6 +718,10 @@ def check_repetition():
     region, triples, sums = combine(p, None, llr_k, True)
     if any(value != SOFT_MAX for stream in region for value in stream):
         return "saturation at +15 missing"
+    llr_k = [LLR_MIN] * p["n_data"]
+    region, triples, sums = combine(p, None, llr_k, True)
+    if any(value != -SOFT_MAX for stream in region for value in stream):
+        return "saturation at -15 missing"
     llr_k = random_llrs(generator, p["n_data"])
     region, triples, sums = combine(p, None, llr_k, True)
     if any(abs(total) > 8 * count for stream in sums for count, total in stream):

@@ -204,10 +204,11 @@ module harq_combine import harq_pkg::*; (
           total = (SUM_W+1)'($signed(taken_sum[s][i][SUM_W-1:0])) + (SUM_W+1)'($signed(taken_old[s][i]));
         end
 
+        // Saturate to a symmetric range, so that the decoder can negate every value
         if (total > 15) begin
           result = 5'sd15;
-        end else if (total < -16) begin
-          result = -5'sd16;
+        end else if (total < -15) begin
+          result = -5'sd15;
         end else begin
           result = total[SOFT_W-1:0];
         end
@@ -295,6 +296,14 @@ module harq_combine import harq_pkg::*; (
 
     ir_p0_we    = ir_p0_req;
     ir_p0_wmask = {IR_BANKS{4'hF}};
+  end
+
+  // No soft value at -16 written back
+  for (genvar b = 0; b < IR_BANKS; b++) begin : g_bank
+    for (genvar v = 0; v < VALUES; v++) begin : g_value
+      soft_range: assert property (@(posedge clk) disable iff (!rst_n)
+                                   !ir_p0_we[b] || (ir_p0_wdata[b][SOFT_W*v +: SOFT_W] != 5'b10000));
+    end
   end
 
   // ==========================================================================

@@ -501,6 +501,25 @@ module hsdsch_harq_tb;
   end
 
   // ==========================================================================
+  // Soft-value range on the link
+  // ==========================================================================
+
+  function automatic bit soft_values_in_range(input logic [95:0] data);
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int field = 0; field < 3; field++) begin
+        if (data[16*i + 15] && $signed(data[16*i + 5*field +: 5]) < -15) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  soft_range: assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                               tdec_valid && tdec_ready |-> soft_values_in_range(tdec_data))
+    else fail($sformatf("soft value of -16 sent on the tdec link: %h", $sampled(tdec_data)));
+
+  // ==========================================================================
   // AHB-Lite master
   // ==========================================================================
 
@@ -1194,6 +1213,7 @@ module hsdsch_harq_tb;
   // ==========================================================================
 
   initial begin
+    string       cases;
     string       directory;
     logic [31:0] identity;
     bit          error;
@@ -1201,7 +1221,10 @@ module hsdsch_harq_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    directory = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    directory = {cases, "/", test_name, "/"};
     $readmemh({directory, "beats.hex"}, beat_memory);
     $readmemh({directory, "triples.hex"}, triple_memory);
     script = $fopen({directory, "script.txt"}, "r");
