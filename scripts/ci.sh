@@ -43,12 +43,6 @@ step cases-current  make -s cases-check
 step function signoff_step build/ci/function.log signoff/hsdsch_harq.toml \
   --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-# Release 1.2 on its patched copy: bench and coverage here, mutants in make
-# signoff, to keep CI near its time limit
-step eco-source   make -s eco-src
-step eco-function signoff_step build/ci/eco_function.log signoff/hsdsch_harq_eco.toml \
-  --only lock,design,bench,coverage -j 8 --out build/signoff/ci_eco_function
-
 # Flow through global placement, the floorplan check and the early check
 placed=build/flow/results/sky130hd/hsdsch_harq/base/ci_place.odb
 step place           make -s ci-place

@@ -8,7 +8,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 variant=${FLOW_VARIANT:-base}
-eco_variant=eco
 flow_root=build/flow/results/sky130hd/hsdsch_harq
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
@@ -39,35 +38,24 @@ step() {
 # Layouts
 # ----------------------------------------------------------------------------
 
-# Release 1.1 as released, then the release 1.2 ECO on its routed database
 step flow make final FLOW_VARIANT="$variant"
-step eco  make eco FLOW_VARIANT="$variant"
 
-# Hand-off views of each database, which each sign-off run compares with its
-# committed timing models ([[rebuilt]]). make handoff stamps its views with
-# the flow's last stamp and the hand-off scripts, and an unchanged rebuild is
-# skipped.
-handoff() {
-  local label=$1
-  local results=$2
-  local handoff_dir=$3
-  local stamp
-  stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
-  if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$stamp" ] \
-     && [ -s "$results/6_final.odb" ]; then
-    echo "=== handoff-$label: views of $results are current (stamp $stamp)"
-  else
-    step "handoff-$label" make handoff FLOW_VARIANT="$(basename "$results")"
-  fi
-}
+# Hand-off views, which the sign-off run compares with its committed timing
+# models ([[rebuilt]]). make handoff stamps its views with the flow's last
+# stamp and the hand-off scripts, and an unchanged rebuild is skipped.
+results=$flow_root/$variant
+handoff_dir=build/handoff/$variant
+stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
+if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$stamp" ] \
+   && [ -s "$results/6_final.odb" ]; then
+  echo "=== handoff: views of $results are current (stamp $stamp)"
+else
+  step handoff make handoff FLOW_VARIANT="$variant"
+fi
 
-handoff release-1.1 "$flow_root/$variant" "build/handoff/$variant"
-handoff release-1.2 "$flow_root/$eco_variant" "build/handoff/$eco_variant"
-
-# Supply feed points from the released database. The file is written in
-# place, and the difference from the committed copy is shown for commit.
-# The ECO keeps the grid, so the same points serve both.
-if step power-sources make power-sources FLOW_VARIANT="$variant" POWER_ODB="$flow_root/$variant/6_final.odb"; then
+# Supply feed points from the database. The file is written in place, and
+# the difference from the committed copy is shown for commit.
+if step power-sources make power-sources FLOW_VARIANT="$variant" POWER_ODB="$results/6_final.odb"; then
   git diff --stat -- signoff/hsdsch_harq.power.toml
   git diff --quiet -- signoff/hsdsch_harq.power.toml && echo "power sources equal the committed copy"
 fi
@@ -78,9 +66,7 @@ fi
 
 # Own checks beside the sign-off run, then the sign-off run and the clock
 # check on its parasitics. Only SIGNOFF PASS counts, so an open item fails
-# the step. SIGNOFF_ARGS gives the jobs of each run, and SIGNOFF_ECO_ARGS
-# can add --record to the ECO's run alone, because two runs that record at
-# once would both rewrite runs/signoff.csv.
+# the step. SIGNOFF_ARGS gives the run's jobs and can add --record.
 sign_off() {
   local label=$1
   local config=$2
@@ -115,53 +101,18 @@ sign_off() {
   cat "$log_dir/own-checks-$label.log"
 }
 
-# The starting utilization is held on the released placement, which the ECO
-# leaves as it is
+# Starting utilization, held on the placed database
 step utilization-check make check-floorplan CHECK_ODB="$flow_root/$variant/3_place.odb" CHECK_UTILIZATION=hold
 make -s utilization-report UTILIZATION_RESULTS="$flow_root/$variant" | tee "$log_dir/utilization.log"
 
-# Both databases are signed off side by side, each run with its own jobs
-(
-  passed=0
-  failed=0
-  failures=()
-  sign_off release-1.1 signoff/hsdsch_harq.toml     "$flow_root/$variant"     design.json \
-    "${SIGNOFF_ARGS:--j 4}"
-  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.1.count"
-) > "$log_dir/release-1.1.log" 2>&1 &
-release_11=$!
-(
-  passed=0
-  failed=0
-  failures=()
-  sign_off release-1.2 signoff/hsdsch_harq_eco.toml "$flow_root/$eco_variant" eco/design.json \
-    "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 4}}"
-  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.2.count"
-) > "$log_dir/release-1.2.log" 2>&1 &
-release_12=$!
-wait "$release_11" "$release_12"
-cat "$log_dir/release-1.1.log" "$log_dir/release-1.2.log"
-
-for label in release-1.1 release-1.2; do
-  if [ -s "$log_dir/$label.count" ]; then
-    read -r add_passed add_failed add_failures < "$log_dir/$label.count"
-    passed=$((passed + add_passed))
-    failed=$((failed + add_failed))
-    [ -z "$add_failures" ] || failures+=("$add_failures")
-  else
-    failed=$((failed + 1))
-    failures+=("$label gave no count")
-  fi
-done
+sign_off block signoff/hsdsch_harq.toml "$results" design.json "${SIGNOFF_ARGS:--j 4}"
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
 echo "=== summary"
-for name in utilization-check \
-            xcheck-release-1.1 scan-shift-release-1.1 floorplan-check-release-1.1 signoff-release-1.1 clock-check-release-1.1 \
-            xcheck-release-1.2 scan-shift-release-1.2 floorplan-check-release-1.2 signoff-release-1.2 clock-check-release-1.2; do
+for name in utilization-check xcheck-block scan-shift-block floorplan-check-block signoff-block clock-check-block; do
   line=$(grep -E '^(XCHECK|SCAN SHIFT|CLOCK CHECK|FLOORPLAN CHECK|SIGNOFF) ' "$log_dir/$name.log" 2>/dev/null | tail -1)
   printf '%-30s %s\n' "$name" "${line:-no verdict line, see $log_dir/$name.log}"
 done

@@ -114,17 +114,15 @@ its SRAM macros in `$PDK_ROOT`. The main commands are listed below.
 |---|---|
 | `make` | synthesis, floorplan and placement |
 | `make final` | clock trunk and trees, global routing with the last repair, one detailed route with antenna rounds, and the final database with its GDS |
-| `make signoff` | rebuilds release 1.1 to GDS, applies the ECO, builds the hand-off views of both, runs the whole `signoff run` and the own checks on both databases, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
+| `make signoff` | rebuilds the block to GDS, builds its hand-off views, runs the whole `signoff run` and the own checks, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
 | `make handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built |
-| `make eco` | release 1.2: applies the patches of `eco/` to a copy of the sources (`make eco-src`), synthesizes the patched RTL (`make eco-synth`), places the gate-level patch on release 1.1's routed database (`eco/saturation_eco.tcl`), routes the changed nets with every released wire held (`eco/hold_route.py`), splices them in (`eco/splice_eco.tcl`), and finishes to GDS in the variant `eco` |
-| `make eco-handoff`, `make eco-liberty` | hand-off views of the ECO database, and the copy of its timing models in `eco/liberty` |
 | `make bench` | the twelve bench runs on the RTL |
 | `make model-check`, `make cases-check` | the reference model's self-check; the generated cases against `tests/cases` |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets, with the starting utilization |
 | `make utilization-report` | utilization over the L after floorplan, placement, tree, global routing and finishing, without a verdict |
 | `make xcheck`, `make scan-shift`, `make clock-check` | four-state reset simulation, scan shift through every chain, and the clock targets on a tree database |
 | `make early` | `signoff run --early` on the placed database |
-| `bash .ci/run` | the test command: model, cases, bench, coverage and mutants of release 1.1, bench and coverage of release 1.2's patched copy, global placement and the early checks, as CI runs them |
+| `bash .ci/run` | the test command: model, cases, bench, coverage and mutants, global placement and the early checks, as CI runs them |
 
 Each flow stage reruns when the content of its inputs changes
 (`scripts/flow_stamps.py`), and the flow variant is chosen with
