@@ -363,7 +363,8 @@ with tdec_ready high throughout.
 The slave takes a transfer when hsel, hready and htrans[1] (NONSEQ or SEQ) are
 high at a rising hclk edge. IDLE and BUSY get a zero-wait OKAY. Only word
 access is supported. Every AHB output is a register, and hrdata is meaningful
-only in the last cycle of an OKAY read.
+only in the last cycle of an OKAY read. While no transfer of its own is in its
+data phase, the slave drives hreadyout 1 and hresp OKAY.
 
 The responses are listed below.
 
@@ -375,8 +376,8 @@ The responses are listed below.
      - Response
    * - Read or write of an hclk register (section 5)
      - OKAY with no wait state, except as stated in the next row
-   * - Descriptor write right after a descriptor write, COMPLETION read right
-       after a COMPLETION read
+   * - Descriptor write right after a descriptor write that was queued,
+       COMPLETION read right after a COMPLETION read that returned a report
      - one wait state, so that the previous push or pop completes first
    * - Read or write of a core register
      - OKAY after wait states (section 4.3)
@@ -481,8 +482,10 @@ IRQ_STATUS    31:1      0
 ============  ========  =========================================================
 
 irq is a register loaded each hclk cycle with IRQ_STATUS[0] AND
-IRQ_ENABLE[0]. It is a level and falls one cycle after the read that empties
-the completion FIFO.
+IRQ_ENABLE[0]. It is a level. The pop takes effect at the end of the
+COMPLETION read's data phase, so STATUS[1], IRQ_STATUS[0] and irq change one
+cycle after the COMPLETION read that removes the report, and a STATUS read
+right behind it still shows the report pending.
 
 5.3 Descriptor parts
 --------------------
@@ -518,7 +521,7 @@ Bits      Field
 ========  ===================================================================
 31        valid, 1 when a report is returned
 30:24     0
-23:16     first-triple figure in clk_core cycles, saturated at 255 (DONE only)
+23:16     first-triple figure in clk_core cycles, saturated at 255 (DONE only, 0 in other reports)
 15:12     seq of the TTI or of the discarded part
 11        0
 10:8      process (0 when unknown)
@@ -570,8 +573,8 @@ part of that time.
      - the last beat of its TTI
      - TTI ends with NO_PART2, the part later with STALE_PART
 
-A part written less than 2 us before its deadline meets it or misses it, and
-the testbench must accept both outcomes. For the drain figure part 2 must
+A part written less than 2 us before its deadline, or after it, meets it or
+misses it, and the testbench must accept both outcomes. For the drain figure part 2 must
 reach the core at least 400 clk_core cycles (5.4 us) before the last beat.
 
 The host also keeps these rules:
@@ -623,7 +626,8 @@ The results are listed below.
      - seq, process, tag, region unchanged
    * - 4
      - OVERRUN
-     - TTI started while the previous one waited for its drain or drained
+     - TTI started while the previous one had not ended: all its beats were
+       written and it waited for part 2 or its parameters, or it drained
      - seq only, region unchanged
    * - 5
      - SHORT_TTI
@@ -686,7 +690,7 @@ The cases of the descriptor FIFO and the part queues are listed below.
        both.
      - ahb_regs tops the full queue up twice and accepts either outcome. No
        run aims at the cycle.
-   * - Descriptor write right after a descriptor write
+   * - Descriptor write right after a descriptor write that was queued
      - One wait state, so that the first push is counted in the full flag
        before the second write is decided.
      - none (coverage: the wait state is never entered, because the
@@ -710,12 +714,14 @@ The cases of the descriptor FIFO and the part queues are listed below.
        discarded as stale.
      - none (every run writes its parts at least 2.2 us ahead)
    * - Part 2 written after its TTI's last beat
-     - The TTI ends with NO_PART2. The part is discarded with STALE_PART
+     - The TTI pairs with it if it reaches the core before the end of
+       reception, and otherwise ends with NO_PART2. The part is discarded with STALE_PART
        during the next TTI's reception, and that TTI pairs with its own
        part 2.
      - errors
    * - Part 1 written after its TTI's dmd_tti_start
-     - The TTI ends with NO_PART1. The part is discarded with STALE_PART at
+     - The TTI pairs with it if it reaches the core before the start, and
+       otherwise ends with NO_PART1. The part is discarded with STALE_PART at
        the next dmd_tti_start.
      - errors
    * - Part 2 of a TTI discarded at its start
@@ -800,7 +806,7 @@ cases of the completion FIFO and the interrupt are listed below.
        or the report, which is removed. No report is lost or read twice.
      - every run polls COMPLETION while reports arrive. No run aims at the
        cycle.
-   * - COMPLETION read right after a COMPLETION read
+   * - COMPLETION read right after a COMPLETION read that returned a report
      - One wait state, so that the first pop is counted before the second
        read is decided. Each read removes one report, and a read that finds
        the FIFO empty returns 0.
@@ -831,7 +837,8 @@ The cases of the two data ports are listed below.
    * - dmd_tti_start while the previous TTI is in reception
      - The previous TTI ends with SHORT_TTI. The new TTI starts normally.
      - errors
-   * - dmd_tti_start while the previous TTI waits for parameters or drains
+   * - dmd_tti_start while the previous TTI has not ended: all its beats are
+       written and it waits for part 2 or its parameters, or it drains
      - The new TTI ends with OVERRUN and consumes its part 1. Its beats are
        ignored. The drain continues unaffected.
      - errors

@@ -492,8 +492,10 @@ below, and the first that fails sets the result.
 
 1. At ``dmd_tti_start``: no matching part 1 (NO_PART1). The previous TTI still
    in reception is ended with SHORT_TTI before this check.
-2. At ``dmd_tti_start``: the previous TTI has not finished its drain (OVERRUN).
-   A part 1 taken by the TTI is consumed.
+2. At ``dmd_tti_start``: the previous TTI has not ended: all its beats are
+   written and it waits for part 2 or its parameters, or it drains (OVERRUN).
+   A part 1 taken by the TTI is consumed. A start that arrives while the
+   previous report waits to be queued is held until that report is queued.
 3. At ``dmd_tti_start``: codes of 0 or more than 5 (BAD_PARAM).
 4. During reception: a failed beat check (SHORT_TTI) or a reset of the
    demodulator domain (RESET_ABORT). Until the drain starts: a reset of the
