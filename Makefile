@@ -196,6 +196,17 @@ scan-shift:
 clock-check:
 	CLOCK_ODB=$(CLOCK_ODB) CLOCK_FAULT=$(CLOCK_FAULT) CLOCK_DIR=$(CLOCK_DIR) bash scripts/clock_check.sh
 
+# Input slew at the 220 SRAM address and mask pins at ss against the
+# flow's limit of 0.15 ns, with the SPEF that SRAM_SPEF names (sign-off's
+# ss extraction) or else parasitics from placement
+SRAM_ODB  ?= $(RESULTS)/6_final.odb
+SRAM_SPEF ?=
+
+.PHONY: sram-slew
+sram-slew: sram-views
+	SRAM_ODB=$(SRAM_ODB) SRAM_SPEF=$(SRAM_SPEF) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/sram_slew.tcl
+
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------

@@ -89,6 +89,8 @@ sign_off() {
   step "signoff-$label" bash -c "signoff run $config -D variant=$(basename "$results") --out $out $args \
     | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'"
 
+  step "sram-slew-$label" make sram-slew SRAM_ODB="$final" SRAM_SPEF="$parasitics/ss_100C_1v60.spef"
+
   step "clock-check-$label" make clock-check CLOCK_ODB="$final" CLOCK_DIR="build/clock/$label" \
     CLOCK_SPEF_SS="$parasitics/ss_100C_1v60.spef" CLOCK_SPEF_FF="$parasitics/ff_n40C_1v95.spef" \
     CLOCK_SPEF_TT="$parasitics/tt_025C_1v80.spef"
@@ -112,8 +114,8 @@ sign_off block signoff/hsdsch_harq.toml "$results" design.json "${SIGNOFF_ARGS:-
 # ----------------------------------------------------------------------------
 
 echo "=== summary"
-for name in utilization-check xcheck-block scan-shift-block floorplan-check-block signoff-block clock-check-block; do
-  line=$(grep -E '^(XCHECK|SCAN SHIFT|CLOCK CHECK|FLOORPLAN CHECK|SIGNOFF) ' "$log_dir/$name.log" 2>/dev/null | tail -1)
+for name in utilization-check xcheck-block scan-shift-block floorplan-check-block signoff-block sram-slew-block clock-check-block; do
+  line=$(grep -E '^(XCHECK|SCAN SHIFT|CLOCK CHECK|SRAM SLEW CHECK|FLOORPLAN CHECK|SIGNOFF) ' "$log_dir/$name.log" 2>/dev/null | tail -1)
   printf '%-30s %s\n' "$name" "${line:-no verdict line, see $log_dir/$name.log}"
 done
 

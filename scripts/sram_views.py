@@ -26,11 +26,13 @@ def write_view(path, text):
         target.write(text)
 
 
-# Liberty without the 0.04 ns pin limit
+# Liberty with the address and mask pin limit of 0.04 ns raised to the
+# project's 0.15 ns (constraints, SRAM slew), which repair can meet at ss
+PIN_LIMIT = "0.15"
 lib_name = f"{MACRO}_TT_1p8V_25C.lib"
 with open(os.path.join(KIT, "lib", lib_name)) as source:
     liberty = source.read()
-liberty, removed = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", liberty, flags=re.M)
+liberty, removed = re.subn(r"^(\s*max_transition\s*:\s*)0\.04(\s*;)", rf"\g<1>{PIN_LIMIT}\2", liberty, flags=re.M)
 if removed == 0:
     sys.exit(f"{lib_name}: no pin limit of 0.04 ns found")
 write_view(os.path.join(out_dir, lib_name), liberty)
@@ -43,4 +45,4 @@ if added == 0:
     sys.exit(f"{MACRO}.lef: no input pins found")
 write_view(os.path.join(out_dir, f"{MACRO}.lef"), lef)
 
-print(f"{out_dir}: {removed} pin limits removed, {added} input pins given a gate area")
+print(f"{out_dir}: {removed} pin limits set to {PIN_LIMIT} ns, {added} input pins given a gate area")

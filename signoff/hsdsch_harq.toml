@@ -46,7 +46,7 @@ lef  = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM limit of 0.04 ns on its address and mask pins is below any sky130hd driver at ss; the SDC holds these pins, like every pin, to 1.0 ns"
+reason = "the SRAM limit of 0.04 ns on its address and mask pins is below any sky130hd driver at ss; the flow's SRAM view holds these pins to 0.15 ns, which a buf_4 beside the macro meets at ss, and make sram-slew checks it on the routed block with the sign-off SPEF; the SDC, which cannot name a pin limit, holds them to the design-wide 1.0 ns"
 
 # ----------------------------------------------------------------------------
 # Project's own port budgets
