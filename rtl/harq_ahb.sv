@@ -44,11 +44,10 @@ module harq_ahb import harq_pkg::*; (
   localparam logic [15:0] ID_CODE    = 16'h4851;
   localparam logic [7:0]  ID_VERSION = 8'd1;
 
-  // Data-phase states; every one but OKAY holds hreadyout low
+  // Data-phase states; every one but READY holds hreadyout low
   typedef enum logic [2:0] {
-    OKAY,
-    ERROR_FIRST,
-    ERROR_LAST,
+    READY,
+    LAST_WAIT,
     LOCAL_WAIT,
     CORE_SETUP,
     CORE_WAIT
@@ -88,8 +87,9 @@ module harq_ahb import harq_pkg::*; (
   logic        push_pending;
   logic        pop_pending;
   logic        irq_write;
-  logic        wait_part2;
-  logic        wait_descriptor;
+  logic        access_write;
+  logic [5:0]  access_addr;
+  logic        creg_start;
   logic        irq_enable_view;
   logic [31:0] status_word;
   logic [31:0] completion_word;
@@ -176,110 +176,110 @@ module harq_ahb import harq_pkg::*; (
   // already counts that push or pop.
   assign desc_push  = push_pending;
   assign cmpl_pop   = pop_pending;
-  assign desc_wdata = {wait_part2, hwdata};
+  assign desc_wdata = {access_addr[0], hwdata};
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      phase           <= OKAY;
-      hreadyout       <= 1'b1;
-      hresp           <= 1'b0;
-      push_pending    <= 1'b0;
-      pop_pending     <= 1'b0;
-      irq_write       <= 1'b0;
-      wait_part2      <= 1'b0;
-      wait_descriptor <= 1'b0;
-      creg_req        <= 1'b0;
-      creg_write      <= 1'b0;
-      creg_addr       <= '0;
-      creg_wdata      <= '0;
+      phase        <= READY;
+      hreadyout    <= 1'b1;
+      hresp        <= 1'b0;
+      push_pending <= 1'b0;
+      pop_pending  <= 1'b0;
+      irq_write    <= 1'b0;
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      creg_req     <= 1'b0;
     end else begin
       push_pending <= 1'b0;
       pop_pending  <= 1'b0;
       irq_write    <= 1'b0;
 
       // Address phase, taken when the previous data phase ends
-      // The flags and the core address load in every address phase, because
-      // each is used only after a transfer that needs it. The core samples
-      // creg_addr and creg_write only while creg_req is high, and hreadyout
-      // stays low from the request until its acknowledge.
+      // Direction and word address load in every address phase, because
+      // each is used only after a transfer that needs it.
       if (hreadyout) begin
-        hreadyout       <= ~(start_error | start_core | start_wait);
-        hresp           <= start_error;
-        push_pending    <= start_push;
-        pop_pending     <= start_pop;
-        irq_write       <= start_irq_write;
-        wait_part2      <= haddr[2];
-        wait_descriptor <= hwrite;
-        creg_write      <= hwrite;
-        creg_addr       <= haddr[7:2];
+        hreadyout    <= ~(start_error | start_core | start_wait);
+        hresp        <= start_error;
+        push_pending <= start_push;
+        pop_pending  <= start_pop;
+        irq_write    <= start_irq_write;
+        access_write <= hwrite;
+        access_addr  <= haddr[7:2];
 
         if (start_error) begin
-          phase <= ERROR_FIRST;
+          phase <= LAST_WAIT;
         end else if (start_core) begin
           phase <= CORE_SETUP;
         end else if (start_wait) begin
           phase <= LOCAL_WAIT;
         end else begin
-          phase <= OKAY;
+          phase <= READY;
         end
       end else begin
         case (phase)
-          ERROR_FIRST: begin
-            phase     <= ERROR_LAST;
+          LAST_WAIT: begin
+            phase     <= READY;
             hreadyout <= 1'b1;
           end
 
           LOCAL_WAIT: begin
-            if (wait_descriptor && (desc_full || core_in_reset)) begin
-              phase <= ERROR_FIRST;
+            if (access_write && (desc_full || core_in_reset)) begin
+              phase <= LAST_WAIT;
               hresp <= 1'b1;
             end else begin
-              phase        <= OKAY;
+              phase        <= READY;
               hreadyout    <= 1'b1;
-              push_pending <= wait_descriptor;
-              pop_pending  <= ~wait_descriptor & ~cmpl_empty;
+              push_pending <= access_write;
+              pop_pending  <= ~access_write & ~cmpl_empty;
             end
           end
 
-          // Write data is held by the master through the wait states, and a
-          // new request waits for the previous acknowledge to fall.
           CORE_SETUP: begin
-            creg_wdata <= hwdata;
-
             if (core_in_reset) begin
-              phase <= ERROR_FIRST;
+              phase <= LAST_WAIT;
               hresp <= 1'b1;
-            end else if (!creg_ack) begin
+            end else if (creg_start) begin
               phase    <= CORE_WAIT;
               creg_req <= 1'b1;
             end
           end
 
+          // hresp alone samples creg_error, and hreadyout rises one cycle
+          // later, so that an ERROR keeps its two cycles even if creg_error
+          // moves at this edge.
           CORE_WAIT: begin
-            if (core_in_reset) begin
-              phase    <= ERROR_FIRST;
-              hresp    <= 1'b1;
+            if (core_in_reset || creg_ack) begin
+              phase    <= LAST_WAIT;
+              hresp    <= core_in_reset | creg_error;
               creg_req <= 1'b0;
-            end else if (creg_ack) begin
-              creg_req <= 1'b0;
-
-              if (creg_error) begin
-                phase <= ERROR_FIRST;
-                hresp <= 1'b1;
-              end else begin
-                phase     <= OKAY;
-                hreadyout <= 1'b1;
-              end
             end
           end
 
           default: begin
-            phase     <= OKAY;
+            phase     <= READY;
             hreadyout <= 1'b1;
             hresp     <= 1'b0;
           end
         endcase
       end
+    end
+  end
+
+  // ==========================================================================
+  // Core register request
+  // ==========================================================================
+
+  // A request starts once the previous acknowledge has fallen, which the
+  // core lowers only after its synchronized request has fallen. The fields
+  // load with the request's rise and carry no reset, so they hold through
+  // hresetn for as long as the core may sample them.
+  assign creg_start = (phase == CORE_SETUP) & ~core_in_reset & ~creg_ack;
+
+  always_ff @(posedge hclk) begin
+    if (creg_start) begin
+      creg_write <= access_write;
+      creg_addr  <= access_addr;
+      creg_wdata <= hwdata;
     end
   end
 

@@ -162,6 +162,7 @@ module harq_ctrl import harq_pkg::*; (
   logic [NPROC-1:0][TBS_W-1:0]  table_tbs;
   logic                         region_invalid;
   logic                         creg_new;
+  logic                         creg_answered;
   logic                         creg_table;
   logic [2:0]                   creg_process;
   logic                         creg_locked;
@@ -522,7 +523,7 @@ module harq_ctrl import harq_pkg::*; (
   // Process table and core registers
   // ==========================================================================
 
-  assign creg_new     = creg_req & ~creg_ack;
+  assign creg_new     = creg_req & ~creg_ack & ~creg_answered;
   assign creg_table   = (creg_addr[5:3] == ADDR_PROC_CFG);
   assign creg_process = creg_addr[2:0];
   assign creg_locked  = paired & (tti_state != IDLE) & (current_process == creg_process);
@@ -549,14 +550,28 @@ module harq_ctrl import harq_pkg::*; (
     end
   end
 
-  // Four-phase handshake: the answer holds until the request falls
+  // Four-phase handshake: the acknowledge holds until the request falls
+  // It rises one cycle after the answer is formed, so that a core reset that
+  // clears the table as the answer is taken also holds the acknowledge low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      creg_ack   <= 1'b0;
-      creg_error <= 1'b0;
-      creg_rdata <= '0;
-    end else if (creg_new) begin
-      creg_ack   <= 1'b1;
+      creg_answered <= 1'b0;
+      creg_ack      <= 1'b0;
+    end else begin
+      creg_answered <= creg_new;
+
+      if (creg_answered) begin
+        creg_ack <= 1'b1;
+      end else if (!creg_req) begin
+        creg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // The answer carries no reset, so rst_core_n leaves it unchanged while
+  // the hclk side may still take it behind the acknowledge it has seen.
+  always_ff @(posedge clk) begin
+    if (creg_new) begin
       creg_error <= 1'b0;
       creg_rdata <= '0;
 
@@ -571,8 +586,6 @@ module harq_ctrl import harq_pkg::*; (
       end else begin
         creg_error <= 1'b1;
       end
-    end else if (!creg_req) begin
-      creg_ack <= 1'b0;
     end
   end
 
@@ -583,7 +596,7 @@ module harq_ctrl import harq_pkg::*; (
   assign wake_combine = drain_active | combine_busy;
   assign wake_output  = drain_active | output_busy;
   assign wake_readout = (tti_state != IDLE) | report_valid | start_ack | param_start | param_pending | creg_ack
-                      | (queues_flush & (head1_present | head2_present));
+                      | creg_answered | (queues_flush & (head1_present | head2_present));
   assign busy         = wake_readout;
 
 endmodule
