@@ -765,8 +765,11 @@ below.
      - ERROR with no wait state.
      - reset_core, ahb_regs
    * - Core register access waiting when rst_core_n falls
-     - ERROR once core_in_reset is seen, two hclk edges later. A read that
-       completes within those two edges returns OKAY with undefined data.
+     - The answer that the core formed before the reset if its acknowledge
+       is seen first, else ERROR once core_in_reset is seen, two hclk edges
+       after the assertion. A read therefore returns the entry as it stood
+       before the reset or ERROR, and a refused PROC_CFG write always answers
+       ERROR.
      - none (coverage: the reset branches of the wait states are never
        reached)
    * - Descriptor write within two hclk edges after rst_core_n falls
@@ -880,8 +883,8 @@ is given in the specification, section 8.3.
      - reset_ahb. The loss of unread reports is not run.
    * - hresetn during an AHB transfer
      - The transfer is lost. During the reset hreadyout is 1, hresp is OKAY
-       and irq is 0. A PROC_CFG write in progress may or may not take
-       effect, and a descriptor write is lost with the descriptor FIFO.
+       and irq is 0. A PROC_CFG write in progress takes effect in full or not
+       at all, and a descriptor write is lost with the descriptor FIFO.
      - none (every run asserts hresetn with the bus idle)
    * - Transfer in the first hclk cycle after hresetn rises
      - hclk registers take it. Core registers and descriptor writes answer

@@ -890,8 +890,8 @@ progress and stored state.
      - AHB state, IRQ_ENABLE, the transfer in progress, parts in the
        descriptor FIFO and in both core part queues, and unread reports in the
        completion FIFO. Discarded parts get no report. A TTI whose drain has
-       not started ends with RESET_ABORT. A PROC_CFG write in progress may or
-       may not take effect.
+       not started ends with RESET_ABORT. A PROC_CFG write in progress takes
+       effect in full or not at all.
      - The process table, tti_seq and a drain in progress, which finishes.
        A report that falls due during the reset is held in harq_ctrl and
        queued after release. Further TTI starts wait behind it.
@@ -933,8 +933,10 @@ as stated.
      - AHB
      - 3rd hclk
      - Core registers and descriptor writes answer ERROR from the third hclk
-       edge after assertion until the second edge after release. Other
-       registers work throughout.
+       edge after assertion until the second edge after release. A core
+       register access already waiting ends with the answer that the core
+       formed before the reset if its acknowledge is seen first, and with
+       ERROR otherwise. Other registers work throughout.
    * - rst_dmd_n
      - dmd
      - 4th clk_dmd
@@ -977,14 +979,32 @@ Every crossing uses one of the wrapped cells ``harq_sync``,
    * - Core register access
      - hclk to clk_core and back
      - creg_req and creg_ack as levels through 2-stage synchronizers. Address,
-       write data and direction are held while the request is high, read data
-       and error while the acknowledge is high.
+       write data and direction load as the request rises, which waits for
+       the previous acknowledge to fall. Read data and error load one clk_core
+       cycle before the acknowledge rises. All four hold until the next
+       request and carry no reset.
    * - Foreign resets
      - each to each
      - 2-stage ``harq_sync`` used as a synchronous clear (section 8.1).
 
 FIFO storage is written on the write clock and read without a register on the
 read side, so it carries no reset.
+
+The core register handshake keeps its fields through a reset of either side,
+so neither side samples bits as they clear. hresetn clears creg_req. The core
+sees its synchronized request fall within three clk_core edges of the
+assertion and lowers any acknowledge within five (67 ns), which is shorter
+than the shortest reset pulse (section 8.1). The hclk view of rst_core_n
+resets to "in reset" under hresetn, so the first request after release rises
+at the fourth hclk edge at the earliest and always meets an idle core.
+rst_core_n clears creg_ack and the request synchronizer. The hclk side ends a
+waiting access with the answer already formed or with ERROR, and lowers
+creg_req within four hclk edges (80 ns), while the core is still in reset.
+
+The core raises the acknowledge one cycle after it forms the answer. A core
+reset that clears the process table while a read is answered therefore also
+holds the acknowledge low. On the hclk side only hresp samples creg_error, and
+hreadyout rises one cycle later, so an ERROR always takes its two cycles.
 
 =====================
 10 Floorplan

@@ -173,12 +173,12 @@ reason = "FIFO words, read only when the synchronised write pointer shows them w
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.creg_addr", "u_ahb.creg_write", "u_ahb.creg_wdata"]
-reason = "held by the AHB side from the request until the synchronised acknowledge returns; the core samples them on the synchronised request"
+reason = "loaded on hclk only as the request rises, after the previous acknowledge has fallen, and not reset, so they hold through hresetn until the core's synchronised request has fallen; the core samples them on that synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ctrl.creg_rdata", "u_ctrl.creg_error"]
-reason = "held by the core while its acknowledge is up; the AHB side takes them on the synchronised acknowledge"
+reason = "loaded by the core one cycle before it raises the acknowledge and not reset, so they hold through rst_core_n until the synchronised acknowledge on hclk has fallen; the AHB side takes them on that synchronised acknowledge"
 
 # ----------------------------------------------------------------------------
 # Hand-off timing models
