@@ -158,6 +158,18 @@ cases-check: cases
 bench:
 	signoff run signoff/hsdsch_harq.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# The bench's runs on a copy of the RTL with harq_pkg's LANES set to 3 to 6.
+# LANES_TESTS names cases to run besides those of design.json, and
+# LANES_CASES another case folder.
+LANES       ?= 6
+LANES_TESTS ?=
+LANES_CASES ?= tests/cases
+
+.PHONY: bench-lanes
+bench-lanes:
+	LANES=$(LANES) LANES_TESTS="$(LANES_TESTS)" LANES_CASES=$(LANES_CASES) LANES_DIR=$(BUILD)/lanes/$(LANES) \
+	  bash scripts/bench_lanes.sh
+
 ci:
 	bash scripts/ci.sh
 
