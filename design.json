@@ -82,14 +82,14 @@
       "+test=rv_late_part2",
       "+test=rep137",
       "+test=qpsk",
-      "+test=transparent",
-      "+test=errors",
-      "+test=random_ready",
+      "+test=transparent,random_ready",
+      "+test=errors,ahb_regs",
       "+test=reset_core",
-      "+test=reset_dmd",
-      "+test=reset_ahb",
-      "+test=ahb_regs",
-      "+test=multi_proc"
+      "+test=reset_dmd,reset_ahb",
+      "+test=multi_proc",
+      "+test=drain_lanes",
+      "+test=small_regions",
+      "+test=creg_reset"
     ]
   },
   "spec": "doc/spec.rst",

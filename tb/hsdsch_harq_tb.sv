@@ -12,10 +12,10 @@ module hsdsch_harq_tb;
   // ==========================================================================
 
   localparam int  BEAT_DEPTH      = 32768;
-  localparam int  TRIPLE_DEPTH    = 65536;
+  localparam int  TRIPLE_DEPTH    = 131072;
   localparam int  DRAIN_DEPTH     = 32;
   localparam int  EXPECT_DEPTH    = 64;
-  localparam int  FAIL_LIMIT      = 10;
+  localparam int  FAIL_LIMIT      = 20;
   localparam int  SLOTS           = 6;
   localparam int  WINDOW_CYCLES   = 64;
   localparam int  WINDOW_BEATS    = 5;
@@ -33,6 +33,7 @@ module hsdsch_harq_tb;
   localparam int  READ_LEAST      = 19;
   localparam int  DRAIN_BLOCK     = 7400;
   localparam int  DRAIN_MARGIN    = 100;
+  localparam int  RESET_TICKS     = 5;
   localparam real DMD_PERIOD      = 16.276;
   localparam real HCLK_PERIOD     = 20.0;
 
@@ -336,6 +337,7 @@ module hsdsch_harq_tb;
   int     ready_left          = 0;
   bit     ready_stalled       = 1'b0;
   int     figure_window [16]  = '{default: -1};
+  int     stray_beats         = 0;
 
   task automatic take_beat();
     int          entry;
@@ -348,8 +350,12 @@ module hsdsch_harq_tb;
     logic [15:0] slot;
     logic [15:0] expected;
 
+    // Beats of an unexpected drain are reported once and counted
     if (drain_head == drain_tail) begin
-      fail($sformatf("tdec beat with no TTI draining: data %h", tdec_data));
+      if (stray_beats == 0) begin
+        fail($sformatf("tdec beat with no TTI draining: data %h", tdec_data));
+      end
+      stray_beats = stray_beats + 1;
       return;
     end
     entry = drain_head % DRAIN_DEPTH;
@@ -518,6 +524,20 @@ module hsdsch_harq_tb;
   soft_range: assert property (@(posedge clk_core) disable iff (!rst_core_n)
                                tdec_valid && tdec_ready |-> soft_values_in_range(tdec_data))
     else fail($sformatf("soft value of -16 sent on the tdec link: %h", $sampled(tdec_data)));
+
+  // ==========================================================================
+  // ERROR responses
+  // ==========================================================================
+
+  // Checked in every cycle, so that a response cut short around a reset of either domain is seen
+  // even where no bench transfer waits for it.
+  error_first: assert property (@(posedge hclk) disable iff (!hresetn)
+                                hresp && !hreadyout |=> hresp && hreadyout)
+    else fail("ERROR response without its second cycle");
+
+  error_last: assert property (@(posedge hclk) disable iff (!hresetn)
+                               hresp && hreadyout |-> $past(hresp && !hreadyout))
+    else fail("one-cycle ERROR response (hresp and hreadyout both 1 without a first cycle)");
 
   // ==========================================================================
   // AHB-Lite master
@@ -696,8 +716,9 @@ module hsdsch_harq_tb;
     // A report for an awaited seq with other fields counts as that seq's report
     for (int i = 0; i < expect_total; i++) begin
       if (!matched && expect_open[i] && expect_seq[i] == seq) begin
-        fail($sformatf("seq %0d reported result %0d tag %0d process %0d, expected %0d %0d %0d", seq,
-                       result, tag, process, expect_result[i], expect_tag[i], expect_proc[i]));
+        fail($sformatf("seq %0d reported result %0d tag %0d process %0d figure %0d, expected %0d %0d %0d",
+                       seq, result, tag, process, int'(word[23:16]), expect_result[i], expect_tag[i],
+                       expect_proc[i]));
         expect_open[i] = 1'b0;
         expect_waiting = expect_waiting - 1;
         matched = 1'b1;
@@ -952,7 +973,7 @@ module hsdsch_harq_tb;
         read = $fgets(rest, script);
       end else if (command == "timeout") begin
         read = scan_ints(1, values);
-        deadline_us = real'(values[0]);
+        deadline_us = $realtime / 1000.0 + real'(values[0]);
       end else if (command == "ready") begin
         read = scan_ints(1, values);
         ready_mode = values[0];
@@ -1043,6 +1064,14 @@ module hsdsch_harq_tb;
       end else if (command == "ahb_release") begin
         read = $fscanf(script, "%h %h %h %h", hex[0], hex[1], hex[2], hex[3]);
         ahb_release(hex[0][0], hex[1][11:0], hex[2], hex[3]);
+      end else if (command == "handshake_reset") begin
+        read = $fscanf(script, "%d %d %h %d %h %d %h %d %h %d", values[0], values[1], hex[0],
+                       values[2], hex[1], values[3], hex[2], values[4], hex[3], values[5]);
+        handshake_reset(values[0], values[1], hex[0][11:0], values[2] != 0, hex[1], values[3],
+                        hex[2][11:0], values[4] != 0, hex[3], values[5] != 0);
+      end else if (command == "read_either") begin
+        read = $fscanf(script, "%h %h %h", hex[0], hex[1], hex[2]);
+        read_either(hex[0][11:0], hex[1], hex[2]);
       end else if (command == "figure_drain") begin
         figure_drain();
       end else if (command == "end") begin
@@ -1190,6 +1219,146 @@ module hsdsch_harq_tb;
   endtask
 
   // ==========================================================================
+  // Resets during a core register handshake
+  // ==========================================================================
+
+  localparam int RESPONSE_OKAY   = 0;
+  localparam int RESPONSE_ERROR  = 1;
+  localparam int RESPONSE_EITHER = 2;
+
+  // A core register transfer with hresetn (kind 0) or rst_core_n (kind 1) asserted delay_ps after
+  // the edge that ends its address phase. A transfer that hresetn cuts off is not judged, and an
+  // OKAY read must return the expected word whatever the reset. The reset is held for RESET_TICKS
+  // hclk cycles, and a transfer follows in the first cycle after its release.
+  task automatic handshake_reset(input int kind, input int delay_ps, input logic [11:0] address,
+                                 input bit write, input logic [31:0] data, input int response,
+                                 input logic [11:0] first_address, input bit first_write,
+                                 input logic [31:0] first_data, input bit first_error);
+    logic [31:0] read_data;
+    bit          error;
+    bit          error_started;
+    int          waited;
+    longint      release_edge;
+
+    // Address phase
+    if (!hreadyout) begin
+      fail($sformatf("hreadyout low at the address phase of %03h", address));
+    end
+    hsel = 1'b1;
+    htrans = HTRANS_NONSEQ;
+    haddr = address;
+    hwrite = write;
+    hsize = HSIZE_WORD;
+    @(posedge hclk);
+    fork
+      begin
+        #(real'(delay_ps) / 1000.0);
+        if (kind == 0) begin
+          hresetn = 1'b0;
+          irq_enable_shadow = 1'b0;
+          irq_quiet_ticks = 0;
+        end else begin
+          rst_core_n = 1'b0;
+        end
+      end
+    join_none
+
+    // Data phase
+    @(negedge hclk);
+    bus_idle();
+    hwdata = write ? data : $urandom;
+    waited = 0;
+    error_started = 1'b0;
+    while (hresetn && !hreadyout) begin
+      if (hresp) begin
+        error_started = 1'b1;
+      end else begin
+        waited = waited + 1;
+      end
+      if (waited > RESPONSE_TICKS) begin
+        fatal($sformatf("hreadyout held low for %0d cycles at %03h", waited, address));
+      end
+      @(negedge hclk);
+    end
+
+    // Response, unless hresetn cut the transfer off
+    if (hresetn) begin
+      error = hresp;
+      read_data = hrdata;
+      if (error && !error_started) begin
+        fail($sformatf("one-cycle ERROR response to %03h, reset %0d ps after its address phase",
+                       address, delay_ps));
+      end
+      if ((response == RESPONSE_OKAY && error) || (response == RESPONSE_ERROR && !error)) begin
+        fail($sformatf("%s of %03h answered %s with %s asserted %0d ps after its address phase",
+                       write ? "write" : "read", address, error ? "ERROR" : "OKAY",
+                       kind == 0 ? "hresetn" : "rst_core_n", delay_ps));
+      end else if (!write && !error && read_data != data) begin
+        fail($sformatf("read of %03h = %08h with OKAY, expected %08h, %s asserted %0d ps after its address phase",
+                       address, read_data, data, kind == 0 ? "hresetn" : "rst_core_n", delay_ps));
+      end
+    end
+
+    // Reset held, then released on its own clock
+    if (kind == 0) begin
+      wait (!hresetn);
+    end else begin
+      wait (!rst_core_n);
+    end
+    ticks(RESET_TICKS);
+    if (kind == 0) begin
+      @(posedge hclk);
+      #0.2;
+      hresetn = 1'b1;
+    end else begin
+
+      // On a clk_core edge at least 0.2 ns before a falling edge of hclk, so that the next rising
+      // edge of hclk is the first after the release
+      forever begin
+        @(posedge clk_core);
+        if (hclk) begin
+          #0.2;
+          if (hclk) begin
+            break;
+          end
+        end
+      end
+      rst_core_n = 1'b1;
+    end
+    release_edge = hclk_edges;
+    @(negedge hclk);
+
+    // Transfer in the first cycle after the release
+    transfer(first_address, first_write, HSIZE_WORD, first_data, read_data, error);
+    if (address_edge - release_edge != 1) begin
+      fail($sformatf("transfer after %s taken at hclk edge %0d, not 1",
+                     kind == 0 ? "hresetn" : "rst_core_n", address_edge - release_edge));
+    end
+    if (error != first_error) begin
+      fail($sformatf("%s of %03h in the first cycle after %s answered %s", first_write ? "write" : "read",
+                     first_address, kind == 0 ? "hresetn" : "rst_core_n", error ? "ERROR" : "OKAY"));
+    end else if (!first_write && !error && read_data != first_data) begin
+      fail($sformatf("read of %03h in the first cycle after %s = %08h, expected %08h", first_address,
+                     kind == 0 ? "hresetn" : "rst_core_n", read_data, first_data));
+    end
+    tick();
+  endtask
+
+  // A register that a cut-off write may or may not have changed
+  task automatic read_either(input logic [11:0] address, input logic [31:0] old_word,
+                             input logic [31:0] new_word);
+    logic [31:0] read_data;
+    bit          error;
+    read_register(address, read_data, error);
+    if (error) begin
+      fail($sformatf("read %03h answered ERROR", address));
+    end else if (read_data != old_word && read_data != new_word) begin
+      fail($sformatf("read %03h = %08h, neither the old %08h nor the new %08h", address, read_data,
+                     old_word, new_word));
+    end
+  endtask
+
+  // ==========================================================================
   // Figures
   // ==========================================================================
 
@@ -1212,30 +1381,8 @@ module hsdsch_harq_tb;
   // Run
   // ==========================================================================
 
-  initial begin
-    string       cases;
-    string       directory;
-    logic [31:0] identity;
-    bit          error;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "tests/cases";
-    end
-    directory = {cases, "/", test_name, "/"};
-    $readmemh({directory, "beats.hex"}, beat_memory);
-    $readmemh({directory, "triples.hex"}, triple_memory);
-    script = $fopen({directory, "script.txt"}, "r");
-    if (script == 0) begin
-      fatal({"cannot open ", directory, "script.txt"});
-    end
-    bus_idle();
-    hsel = 1'b0;
-
-    // Reset release, each on its own clock
-    #200.0;
+  // Each reset is released on its own clock.
+  task automatic release_resets();
     @(posedge clk_core);
     #0.2;
     rst_core_n = 1'b1;
@@ -1248,6 +1395,110 @@ module hsdsch_harq_tb;
     @(negedge hclk);
     ticks(8);
     bus_checks = 1'b1;
+  endtask
+
+  // All three resets between two cases of one run, with the bench's own state cleared
+  task automatic restart();
+    bus_checks = 1'b0;
+    bus_idle();
+    hsel = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    rst_core_n = 1'b0;
+    rst_dmd_n = 1'b0;
+    irq_enable_shadow = 1'b0;
+    irq_quiet_ticks = 0;
+    core_reset_check = 1'b0;
+
+    // Demodulator
+    stream_armed = 1'b0;
+    stream_active = 1'b0;
+    stream_cut = 1'b0;
+    stream_sent = 0;
+    last_beat_edge = 0;
+    history_index = 0;
+    for (int i = 0; i < WINDOW_BEATS; i++) begin
+      beat_history[i] = -1000;
+    end
+
+    // Turbo decoder and completions
+    drain_head = 0;
+    drain_tail = 0;
+    drain_taken = 0;
+    drain_mismatches = 0;
+    drain_opened = 1'b0;
+    drain_end_edge = 0;
+    ready_mode = 0;
+    ready_left = 0;
+    ready_stalled = 1'b0;
+    stray_beats = 0;
+    expect_total = 0;
+    expect_waiting = 0;
+    for (int i = 0; i < 16; i++) begin
+      figure_window[i] = -1;
+    end
+
+    #200.0;
+    release_resets();
+  endtask
+
+  task automatic load_case(input string cases);
+    string directory;
+    directory = {cases, "/", test_name, "/"};
+    script = $fopen({directory, "script.txt"}, "r");
+    if (script == 0) begin
+      fatal({"cannot open ", directory, "script.txt"});
+    end
+    $readmemh({directory, "beats.hex"}, beat_memory);
+    $readmemh({directory, "triples.hex"}, triple_memory);
+  endtask
+
+  task automatic finish_case();
+    ticks(200);
+    if (drain_head != drain_tail) begin
+      fail($sformatf("%0d awaited drains never ended", drain_tail - drain_head));
+    end
+    if (expect_waiting > 0) begin
+      fail($sformatf("%0d awaited completions never came", expect_waiting));
+    end
+    if (stray_beats > 1) begin
+      $display("%0d tdec beats with no TTI draining in run %s", stray_beats, test_name);
+    end
+    check_register(ADDR_COMPLETION, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    $fclose(script);
+  endtask
+
+  // +test names one case, or several separated by commas, which run in turn with all resets
+  // applied between them.
+  initial begin
+    string       tests;
+    string       cases;
+    string       names [$];
+    int          start;
+    logic [31:0] identity;
+    bit          error;
+
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = names[0];
+    load_case(cases);
+    bus_idle();
+    hsel = 1'b0;
+
+    // Reset release
+    #200.0;
+    release_resets();
 
     // Identity
     read_register(ADDR_ID, identity, error);
@@ -1260,25 +1511,24 @@ module hsdsch_harq_tb;
       fatal($sformatf("LANES field %0d leaves no slot layout to check", lanes));
     end
 
-    // Case
-    run_script();
+    // Cases
+    foreach (names[index]) begin
+      if (index > 0) begin
+        test_name = names[index];
+        load_case(cases);
+        restart();
+      end
+      run_script();
+      finish_case();
+    end
 
-    // Leftovers
-    ticks(200);
-    if (drain_head != drain_tail) begin
-      fail($sformatf("%0d awaited drains never ended", drain_tail - drain_head));
-    end
-    if (expect_waiting > 0) begin
-      fail($sformatf("%0d awaited completions never came", expect_waiting));
-    end
-    check_register(ADDR_COMPLETION, 32'h0, 32'hFFFF_FFFF, 1'b0);
     if (first_triple_max >= 0) begin
       $display("FIGURE first_triple_cycles %0d", first_triple_max);
     end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL run %s with %0d failures", test_name, failures);
+      $display("BENCH FAIL run %s with %0d failures", tests, failures);
     end
     $finish;
   end

@@ -56,12 +56,32 @@ READY_STALLS = 3
 # part needs ahead of its deadline
 PART1_LEAD  = 110
 
+# Host timing of the small-region runs: part 1 about 2.5 us ahead of the first beat, part 2 about
+# 1 us after it
+PART1_AHEAD = 122
+PART2_AFTER = 48
+
+# Beats that the burst pace sends in about 90 us, the lead of a late part 2 in the drain runs
+LATE_BEATS  = 432
+
+# Responses that the bench accepts from a transfer under a reset
+RESPONSE_OKAY   = 0
+RESPONSE_ERROR  = 1
+RESPONSE_EITHER = 2
+
+# Reset assertion swept from the end of a core register address phase over its handshake
+HANDSHAKE_SPAN_PS = 200000
+HANDSHAKE_STEP_PS = 1000
+
 # Completion fields: any value, or the value of a field that the report does not know
 ANY     = -1
 UNKNOWN = 0
 
 # The one 5-bit code below the soft-value range
 LOWEST_CODE = -16
+
+# Smallest region that pairing accepts, the smallest HARQ memory of 3GPP TS 25.331
+REGION_LEAST = 800
 
 
 # ============================================================================
@@ -81,6 +101,7 @@ class Case:
         self.tag = 0
         self.table = {}
         self.stall_us = 0
+        self.register_us = 0
 
     # Script lines
 
@@ -114,6 +135,12 @@ class Case:
         entry = self.table[process]
         word = (int(entry["valid"]) << 31) | (entry["n_ir"] << 12) | entry["base"]
         self.read(PROC_CFG + 4 * process, word)
+
+    def handshake_reset(self, kind, delay_ps, address, write, data, response, first):
+        first_address, first_write, first_data, first_error = first
+        self.emit("handshake_reset", kind, delay_ps, f"{address:03x}", int(write), f"{data:08x}",
+                  response, f"{first_address:03x}", int(first_write), f"{first_data:08x}",
+                  int(first_error))
 
     def core_reset_state(self):
         self.seq = 0
@@ -193,7 +220,7 @@ class Case:
     # Transmission time intervals
 
     def prepare(self, process, tbs, mod16, codes, xrv, new, drop=False, order="code",
-                narrow=False, seq=None, keep=None, paired=True, aim=None):
+                narrow=False, seq=None, keep=None, paired=True, aim=None, flat=None):
         """Beats and expected outcome of one TTI, with its sequence number and tag."""
         self.tag = (self.tag + 1) % 16
         entry = self.table[process]
@@ -201,6 +228,8 @@ class Case:
                "new": new, "drop": drop, "tag": self.tag,
                "seq": self.seq if seq is None else seq}
         p = model.params(tbs, mod16, codes, xrv, entry["n_ir"], entry["base"])
+        if p["reject"] is None and entry["n_ir"] < REGION_LEAST:
+            p["reject"] = REGION_SMALL
         tti["params"] = p
 
         # Result by the order of the checks at pairing
@@ -217,7 +246,9 @@ class Case:
 
         # Beats, from a stand-in descriptor when the real one is refused
         source = p if p["reject"] is None else model.params(1000, mod16, codes, 0, 19200, 0)
-        if aim is None:
+        if flat is not None:
+            true_llrs = [flat] * source["n_data"]
+        elif aim is None:
             true_llrs = self.llrs(source["n_data"], narrow)
         else:
             true_llrs, targets = self.aimed_llrs(p, aim, None if new else entry["region"])
@@ -262,10 +293,11 @@ class Case:
         self.expect(tti["result"], tti["tag"], tti["process"], tti["seq"])
 
     def tti(self, process, tbs, mod16, codes, xrv, new, drop=False, order="code",
-            pace=PACE_EVEN, part2="early", late_at=0, narrow=False, aim=None):
+            pace=PACE_EVEN, part2="early", late_at=0, narrow=False, aim=None, lead=PART1_LEAD,
+            flat=None):
         """A whole TTI: descriptors, beats, drain and completion."""
         tti = self.prepare(process, tbs, mod16, codes, xrv, new, drop, order, narrow,
-                           paired=part2 is not None, aim=aim)
+                           paired=part2 is not None, aim=aim, flat=flat)
         kind = "new data" if new else "retransmission"
         self.note(f"seq {tti['seq'] % 16}: process {process}, TBS {tbs}, "
                   f"{'16QAM' if mod16 else 'QPSK'} x {codes}, X_rv {xrv}, {kind}"
@@ -273,12 +305,16 @@ class Case:
         self.part1(tti["seq"], mod16, codes)
         if part2 == "early":
             self.part2(tti)
-        self.emit("idle", PART1_LEAD)
+        self.emit("idle", lead)
         if tti["result"] == DONE:
             self.drain(tti)
         self.send(tti, pace)
         if part2 == "late":
             self.emit("wait_beats", late_at)
+            self.part2(tti)
+        elif part2 == "after_first":
+            self.emit("wait_beats", 1)
+            self.emit("idle", PART2_AFTER)
             self.part2(tti)
         self.emit("wait_sent")
         self.seq += 1
@@ -302,8 +338,8 @@ class Case:
         self.emit("end")
 
         # Watchdog from the beats sent, at 208 ns per beat, with room for drains, decoder stalls and
-        # registers
-        timeout_us = 300 + len(self.beats) // 4 + self.stall_us
+        # register traffic
+        timeout_us = 300 + len(self.beats) // 4 + self.stall_us + self.register_us
         script = [f"# {HEADER}", f"timeout {timeout_us}"] + self.lines
         (folder / "script.txt").write_text("\n".join(script) + "\n")
         (folder / "beats.hex").write_text(
@@ -368,7 +404,7 @@ def rep137():
     # -16, at every position of all three streams. The decoder stalls let sums pile up into full
     # beats, so each kind of sum reaches all three lanes. X_rv 0, 7 and 1 invert no bit, so every
     # -8 arrives as sent.
-    case.config(3, 700, 600)
+    case.config(3, 700, 800)
     case.tti(3, 137, 1, 1, 0, True, order="random", pace=PACE_BURST,
              aim=lambda copies, old: LOWEST_CODE)
     case.tti(3, 137, 1, 1, 7, True, order="round", pace=PACE_BURST,
@@ -384,9 +420,9 @@ def qpsk():
     case = Case("qpsk", 4)
     case.config(0, 0, 2400)
     case.config(1, 500, 1500)
-    case.config(2, 800, 600)
-    plan = ((0, 300, 0, True), (1, 600, 1, True), (2, 200, 4, True), (0, 300, 2, False),
-            (1, 600, 3, False), (2, 200, 5, False), (0, 300, 6, False), (1, 600, 7, False))
+    case.config(2, 800, 800)
+    plan = ((0, 300, 0, True), (1, 600, 1, True), (2, 280, 4, True), (0, 300, 2, False),
+            (1, 600, 3, False), (2, 280, 5, False), (0, 300, 6, False), (1, 600, 7, False))
     for index, (process, tbs, xrv, new) in enumerate(plan):
         case.tti(process, tbs, 0, 1, xrv, new, pace=(PACE_EVEN, PACE_BURST, PACE_RANDOM)[index % 3])
     for process in (0, 1, 2):
@@ -800,8 +836,129 @@ def multi_proc():
     return case
 
 
+def drain_lanes():
+    case = Case("drain_lanes", 13)
+    case.write(IRQ_ENABLE, 1)
+
+    # Largest block drained at once, with part 2 about 90 us before the last beat and the burst
+    # pace; each drain is held to the limit
+    def block(mod16, codes, xrv, new):
+        beats = model.BEATS_PER_CODE * codes
+        case.tti(2, 7298, mod16, codes, xrv, new, order="round", pace=PACE_BURST, part2="late",
+                 late_at=max(beats - LATE_BEATS, 0))
+        case.emit("figure_drain")
+
+    # Five 16QAM codes, from the smallest region that holds the systematic stream to the whole
+    # IR buffer
+    for n_ir in (19200, 21420, 9600, case.random.randint(7332, 21420)):
+        case.config(2, 0, n_ir)
+        block(1, 5, 0, True)
+        block(1, 5, case.random.randint(0, 7), False)
+
+    # One QPSK code, two to four 16QAM codes
+    case.config(2, 0, 19200)
+    for mod16, codes in ((0, 1), (1, 2), (1, 3), (1, 4)):
+        block(mod16, codes, 0, True)
+        block(mod16, codes, case.random.randint(0, 7), False)
+    case.tti_count()
+    return case
+
+
+def small_regions():
+    case = Case("small_regions", 14)
+    case.write(IRQ_ENABLE, 1)
+
+    # Second stage repeating into a region of 800 soft bits
+    case.config(1, 100, 800)
+    plan = ((625, 4, True), (573, 0, True), (573, 6, False), (688, 2, True), (759, 7, True),
+            (759, 3, False))
+    for tbs, xrv, new in plan:
+        case.tti(1, tbs, 1, 5, xrv, new, order="round", pace=PACE_BURST, part2="after_first",
+                 lead=PART1_AHEAD)
+
+    # First stage transparent, about 19 repeats of each position
+    case.config(4, 300, 800)
+    case.tti(4, 137, 1, 5, 0, True, order="random", pace=PACE_BURST)
+    case.config(4, 0, 19200)
+    case.tti(4, 137, 1, 5, 6, True, order="round", pace=PACE_BURST)
+
+    # Smallest accepted region and the one below it
+    case.config(6, 1000, 800)
+    case.tti(6, 625, 1, 1, 4, True, order="code", pace=PACE_BURST)
+    case.config(6, 1000, 799)
+    case.tti(6, 625, 1, 1, 4, True, order="code", pace=PACE_BURST)
+
+    # N_IR of N_sys + 2, the smallest that the parity streams alone would allow
+    case.config(7, 1200, 167)
+    case.tti(7, 137, 1, 5, 0, True, order="round", pace=PACE_BURST, flat=model.LLR_MIN)
+    case.tti_count()
+    return case
+
+
+def creg_reset():
+    case = Case("creg_reset", 15)
+    case.register_us = 3000
+    target = PROC_CFG + 4 * 7
+
+    def word(base, n_ir):
+        return (n_ir << 12) | base
+
+    # All bits of both fields set in the old value, so that a partly cleared write shows
+    old = (0xFFF, 0x7FFF)
+    new = (0x5A5, 0x2D2D)
+    for process in range(7):
+        case.config(process, 450 * process + 13, 2400 + 1373 * process)
+
+    # hresetn from the address phase to past the acknowledge. The transfer after the release is a
+    # PROC_CFG write, refused because the hclk side still sees the core in reset, or an
+    # IRQ_ENABLE write.
+    case.note("hresetn during a PROC_CFG[7] write")
+    for step, delay in enumerate(range(0, HANDSHAKE_SPAN_PS, HANDSHAKE_STEP_PS)):
+        case.config(7, *old)
+        if step % 2:
+            first = (PROC_CFG + 4 * (step % 7), True, 0x01234567, True)
+        else:
+            first = (IRQ_ENABLE, True, 0, False)
+        case.handshake_reset(0, delay, target, True, word(*new), RESPONSE_OKAY, first)
+        case.emit("wait_status", f"{0x1:08x}", f"{0x0:08x}")
+        case.emit("read_either", f"{target:03x}", f"{word(*old):08x}", f"{word(*new):08x}")
+        for process in range(7):
+            case.check_config(process)
+
+    # rst_core_n during an accepted write, a read and a write refused during a TTI of the
+    # process. The table is cleared, and an OKAY read must still return the value read.
+    case.note("rst_core_n during PROC_CFG[7] accesses")
+    case.config(7, 0, 19200)
+    held = case.prepare(7, 1000, 0, 1, 0, True, keep=4)
+    refused = (target, False, 0, True)
+    for delay in range(0, HANDSHAKE_SPAN_PS, HANDSHAKE_STEP_PS):
+        case.handshake_reset(1, delay, target, True, word(*new), RESPONSE_EITHER, refused)
+        case.emit("wait_status", f"{0x1:08x}", f"{0x0:08x}")
+        case.read(target, 0)
+
+        case.config(7, *old)
+        case.handshake_reset(1, delay, target, False, word(*old), RESPONSE_EITHER, refused)
+        case.emit("wait_status", f"{0x1:08x}", f"{0x0:08x}")
+        case.read(target, 0)
+
+        case.config(7, 0, 19200)
+        case.part1(held["seq"], 0, 1)
+        case.part2(held)
+        case.emit("idle", PART1_LEAD)
+        case.send(held, PACE_BURST)
+        case.emit("wait_sent")
+        case.emit("idle", 20)
+        case.handshake_reset(1, delay, target, True, word(*new), RESPONSE_ERROR, refused)
+        case.emit("wait_status", f"{0x1:08x}", f"{0x0:08x}")
+        case.read(target, 0)
+        case.read(TTI_COUNT, 0)
+    case.core_reset_state()
+    case.read(COMPLETION, 0)
+    return case
+
+
 RUNS = (workload, rv_late_part2, rep137, qpsk, transparent, errors, random_ready, reset_core,
-        reset_dmd, reset_ahb, ahb_regs, multi_proc)
+        reset_dmd, reset_ahb, ahb_regs, multi_proc, drain_lanes, small_regions, creg_reset)
 
 
 def main():
