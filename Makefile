@@ -199,7 +199,7 @@ XCHECK_DIR    ?= $(BUILD)/xcheck
 SCAN_DIR      ?= $(BUILD)/scan
 CLOCK_DIR     ?= $(BUILD)/clock
 
-xcheck:
+xcheck: sram-views
 	XCHECK_FAULT=$(XCHECK_FAULT) XCHECK_DIR=$(XCHECK_DIR) XCHECK_DESIGN=$(XCHECK_DESIGN) bash scripts/xcheck.sh
 
 scan-shift:

@@ -410,7 +410,7 @@ at the end of a wait state.
 Core registers (TTI_COUNT and PROC_CFG) live in the clk_core domain and are
 reached by a request and acknowledge handshake. hreadyout stays low until the
 acknowledge returns. The count of wait states depends on the clock phases. It
-is typically 8 hclk cycles and at most 20, including the return of the
+is typically 9 hclk cycles and at most 20, including the return of the
 previous handshake. The testbench must accept any count up to 20.
 
 4.4 First transfer after reset
@@ -776,8 +776,8 @@ below.
        after the assertion. A read therefore returns the entry as it stood
        before the reset or ERROR, and a refused PROC_CFG write always answers
        ERROR.
-     - none (coverage: the reset branches of the wait states are never
-       reached)
+     - creg_reset (rst_core_n swept over a PROC_CFG[7] read and a refused
+       write, with the assertion creg_reply_held)
    * - Descriptor write within two hclk edges after rst_core_n falls
      - OKAY, and the part is lost with the reset.
      - none
@@ -892,7 +892,9 @@ is given in the specification, section 8.3.
      - The transfer is lost. During the reset hreadyout is 1, hresp is OKAY
        and irq is 0. A PROC_CFG write in progress takes effect in full or not
        at all, and a descriptor write is lost with the descriptor FIFO.
-     - none (every run asserts hresetn with the bus idle)
+     - creg_reset (hresetn swept over a PROC_CFG[7] write, with the
+       assertion creg_request_held). A descriptor write under hresetn is not
+       run.
    * - Transfer in the first hclk cycle after hresetn rises
      - hclk registers take it. Core registers and descriptor writes answer
        ERROR at the first and second edges.

@@ -341,6 +341,17 @@ module hsdsch_harq import harq_pkg::*; (
     .q     (creg_ack_hclk)
   );
 
+  // Fields held while the other side samples them, through either reset
+  creg_request_held: assert property (@(posedge clk_core_free) disable iff (!core_rst_n)
+                                      creg_req_core && !creg_ack_core
+                                      |-> $stable({creg_write, creg_addr, creg_wdata})
+                                          && {creg_write, creg_addr, creg_wdata} == $past({creg_write, creg_addr, creg_wdata}, 2));
+
+  creg_reply_held: assert property (@(posedge hclk_root) disable iff (!hresetn)
+                                    creg_ack_hclk
+                                    |-> $stable({creg_rdata, creg_error})
+                                        && {creg_rdata, creg_error} == $past({creg_rdata, creg_error}, 2));
+
   // ==========================================================================
   // Control and parameters
   // ==========================================================================

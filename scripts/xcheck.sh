@@ -31,7 +31,7 @@ read -r -a sources < <(python3 -c 'import json, sys; print(" ".join(json.load(op
 # Planted fault: hreadyout loses its reset value in a scratch copy
 if [ "$fault" = 1 ]; then
   mkdir -p "$out/fault"
-  sed '/^      hreadyout       <= 1.b1;$/d' rtl/harq_ahb.sv >"$out/fault/harq_ahb.sv"
+  sed '/^      hreadyout    <= 1.b1;$/d' rtl/harq_ahb.sv >"$out/fault/harq_ahb.sv"
   cmp -s rtl/harq_ahb.sv "$out/fault/harq_ahb.sv" && fail "fault not planted"
   sources=("${sources[@]/rtl\/harq_ahb.sv/$out/fault/harq_ahb.sv}")
   echo "xcheck: fault planted, hreadyout has no reset value"
