@@ -32,6 +32,7 @@ BEATS_PER_CODE   = 480
 IR_WORDS         = 3584
 IR_BANKS         = 7
 IR_SPARE_WORDS   = 14
+N_IR_LEAST       = 800
 VALUES_PER_WORD  = 6
 LLRS_PER_WORD    = 8
 TTI_BANKS        = 3
@@ -264,7 +265,7 @@ def params(tbs, mod16, codes, xrv, n_ir, base):
     blocks, k = code_blocks(tbs)
     x = blocks * (k + TAIL_BITS)
     p.update({"C": blocks, "K": k, "X": x, "n_tti": 3 * x})
-    if n_ir < x + 2 or base + region_words(n_ir) > IR_WORDS:
+    if n_ir < max(x + 2, N_IR_LEAST) or base + region_words(n_ir) > IR_WORDS:
         p["reject"] = RESULT_REGION_SMALL
         return p
 
@@ -634,13 +635,13 @@ def check_round_trip():
 def sweep_cases():
     generator = random.Random(2)
     cases = [(137, 1, 5, 0, 9600, 0), (3035, 0, 5, 0, 9600, 0), (7298, 1, 5, 0, 19200, 0),
-             (7298, 0, 1, 3, 7332, 100), (137, 0, 1, 7, 167, 3000), (5090, 1, 3, 5, 15300, 17)]
+             (7298, 0, 1, 3, 7332, 100), (137, 0, 1, 7, 800, 3000), (5090, 1, 3, 5, 15300, 17)]
     for _ in range(150):
         tbs = generator.randint(TBS_MIN, TBS_MAX)
         blocks, k = code_blocks(tbs)
         x = blocks * (k + TAIL_BITS)
         n_ir = generator.choice([x + 2, generator.randint(x + 2, 3 * x + 10), 19200, 3 * x])
-        n_ir = max(n_ir, x + 2)
+        n_ir = max(n_ir, x + 2, N_IR_LEAST)
         base = generator.randint(0, max(0, IR_WORDS - region_words(n_ir)))
         cases.append((tbs, generator.randint(0, 1), generator.randint(1, 5), generator.randint(0, 7),
                       n_ir, base))
@@ -812,8 +813,9 @@ def check_ir_words():
 def check_rejects():
     cases = [((136, 1, 5, 0, 19200, 0), RESULT_BAD_PARAM), ((7299, 1, 5, 0, 19200, 0), RESULT_BAD_PARAM),
              ((1000, 1, 0, 0, 19200, 0), RESULT_BAD_PARAM), ((1000, 1, 6, 0, 19200, 0), RESULT_BAD_PARAM),
-             ((137, 1, 5, 0, 166, 0), RESULT_REGION_SMALL), ((137, 1, 5, 0, 167, 0), None),
-             ((137, 0, 1, 0, 600, 3470), None), ((137, 0, 1, 0, 600, 3471), RESULT_REGION_SMALL)]
+             ((137, 1, 5, 0, 799, 0), RESULT_REGION_SMALL), ((137, 1, 5, 0, 800, 0), None),
+             ((7298, 1, 5, 0, 7331, 0), RESULT_REGION_SMALL), ((7298, 1, 5, 0, 7332, 0), None),
+             ((137, 0, 1, 0, 800, 3436), None), ((137, 0, 1, 0, 800, 3437), RESULT_REGION_SMALL)]
     for case, expected in cases:
         if params(*case)["reject"] != expected:
             return f"{case}: reject {params(*case)['reject']}, expected {expected}"

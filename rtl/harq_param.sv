@@ -24,6 +24,11 @@ module harq_param import harq_pkg::*; (
   // N_sys * N_data stays below 7,330 * 9,600 < 2^27
   localparam int DIV_W = 27;
 
+  // Smallest region that 3GPP TS 25.331 configures. A smaller region is
+  // refused, because its first positions can gather LLRs from more lines than
+  // the first-triple limit allows.
+  localparam logic [NIR_W-1:0] NIR_LEAST = NIR_W'(800);
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -383,7 +388,7 @@ module harq_param import harq_pkg::*; (
       STAGE1: begin
         params.st1_punct <= {1'b0, n_ir_q} < n_tti;
         deficit          <= n_tti - {1'b0, n_ir_q};
-        too_small        <= {1'b0, n_ir_q} < {3'b0, params.npos[0]} + 16'd2;
+        too_small        <= ({1'b0, n_ir_q} < {3'b0, params.npos[0]} + 16'd2) | (n_ir_q < NIR_LEAST);
         room             <= 14'sd3570 - $signed({2'b0, base_q});
         sys_codes        <= ({3'b0, params.npos[0]} & {16{codes_q[0]}})
                           + ({2'b0, params.npos[0], 1'b0} & {16{codes_q[1]}});
