@@ -241,8 +241,12 @@ module harq_readout import harq_pkg::*; (
   // ==========================================================================
 
   logic sys_finished;
+  logic same_line;
+  logic sys_short;
 
   assign sys_finished = (rows_sys == 3'd0) && (sys_long == '0);
+  assign same_line    = (sys_line == par_line);
+  assign sys_short    = (reserved[0] < FILL_W'(2 * RXW));
 
   assign sys_want = active && (sys_line < line_total) && !sys_finished
                  && (reserved[0] <= sys_room);
@@ -250,9 +254,12 @@ module harq_readout import harq_pkg::*; (
                  && (reserved[1] <= par_line_counts.p1_room)
                  && (reserved[2] <= par_line_counts.p2_room);
 
-  // A line both readers need is read once; otherwise the reader behind goes
-  assign serve_sys = sys_want && (!par_want || (sys_line <= par_line));
-  assign serve_par = par_want && (!sys_want || (par_line <= sys_line));
+  // A line both readers need is read once. Otherwise the parity reader goes
+  // first while the systematic stream holds two windows or more, because the
+  // first parity position can span five lines and the first systematic line
+  // already holds the first systematic position.
+  assign serve_sys = sys_want && (!par_want || same_line || sys_short);
+  assign serve_par = par_want && (!sys_want || same_line || !sys_short);
   assign request   = serve_sys || serve_par;
 
   always_ff @(posedge clk or negedge rst_n) begin
