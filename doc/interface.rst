@@ -636,7 +636,7 @@ The results are listed below.
      - seq, process, tag, region unchanged
    * - 7
      - REGION_TOO_SMALL
-     - N_IR < N_sys + 2, or region end beyond word 3,584
+     - N_IR < 800, N_IR < N_sys + 2, or region end beyond word 3,584
      - seq, process, tag, region unchanged
    * - 8
      - RESET_ABORT

@@ -501,12 +501,15 @@ below, and the first that fails sets the result.
 5. At pairing, reported at the end of reception: the drop flag (DROPPED), then
    a retransmission into a region that is not valid or holds another transport
    block size (REGION_INVALID), then a transport block size outside 137 to
-   7,298 (BAD_PARAM), then N_IR < N_sys + 2 or a region end beyond word 3,584
-   (REGION_TOO_SMALL).
+   7,298 (BAD_PARAM), then N_IR < 800, N_IR < N_sys + 2 or a region end
+   beyond word 3,584 (REGION_TOO_SMALL).
 6. At the end of the drain: DONE, with the first-triple figure.
 
 All checks of step 5 run before any IR write. N_IR >= N_sys + 2 keeps both
-parity streams at least one position long, so no e_plus is zero.
+parity streams at least one position long, so no e_plus is zero. 800 soft
+bits is the smallest HARQ process memory that 3GPP TS 25.331 configures. A
+smaller region is refused, because it can put more LLRs on one position
+than the read-out delivers within the first-triple limit (section 13.2).
 
 5.4 Process table
 -----------------
@@ -533,9 +536,18 @@ Position sum        10      -512 to 511   sum of the LLRs of one IR position
 IR soft value       5       -15 to 15     IR buffer, tdec link
 ==================  ======  ============  ===========================================
 
-Inverting a bit negates its LLR, and the negation saturates (-(-8) = 7). At
-Category 1 sizes no more than 20 LLRs map to one position (137 bits on five
-16QAM codes), so a sum never overflows its 10 bits.
+Inverting a bit negates its LLR, and the negation saturates (-(-8) = 7).
+
+With repetition every stream gets about N_data / (N_sys + 2 N_p1) LLRs per
+position (section 2.4). The divisor is 3X when the first stage is
+transparent and N_IR or N_IR - 1 when it punctures, so in the accepted
+regions (N_IR >= 800, section 5.3) a punctured first stage gives at most
+13 LLRs on one position (9,600 / 799 rounded up, reached by TBS 239 on five
+16QAM codes at N_IR 800 in the reference model). The largest number is 20,
+for TBS 137 on five 16QAM codes (X = 165), whose first stage is transparent
+in every accepted region. The model's self-check (repetition, TBS 137 on
+five 16QAM codes) gives 19 or 20 copies on every position. The sum then
+lies within -160 to 140 and never overflows its 10 bits.
 
 Each IR position is combined as below. From release 1.2 sat5 clamps to -15
 to 15, a range symmetric about zero in which the 5-bit code -16 never occurs.
@@ -1532,16 +1544,62 @@ therefore gives a figure of 7. A retransmission whose first positions are
 erased in every stream needs only its IR words, which are ready four cycles
 after the drain starts, so its figure can be as low as 5.
 
-Repetition lengthens the path. The 137-bit block on five 16QAM codes has
-X = 165, and each stream receives 3,200 LLRs, or up to 20 per position.
-N_r = 1 and N_c = 800, so each early column holds two systematic, one parity-2
-and one parity-1 LLR, and a line gives 12 systematic and 6 of each parity. The
-first parity position needs up to 20 LLRs, which take four lines (t to
-t + 3), and the first beat carries one triple. The figure is 10 cycles.
+The read-out reads one line per cycle, so every further line that the first
+triple needs adds one cycle. L is the number of TTI-buffer lines that hold
+the LLRs of systematic position 0, parity-2 position 0 and, unless the first
+stage punctures it, parity-1 position 0. The figure is then 6 + L cycles,
+because the first L reads are exactly these lines. A line that both readers
+need is read once, and the parity reader starts at its first line with
+parity (section 4.1). The systematic reader yields to the parity reader
+while the systematic stream holds 16 LLRs or more. Its first line then holds
+the first systematic position, and in a direct start it holds 24 LLRs.
 
-Systematic-only columns at the start of the matrix add no cycle, because the
-parity pointer starts at its first line with parity (section 4.1). TBS 7,258
-on four 16QAM codes (N_c = 1,530, so 255 such lines) gives 9.
+A direct start in which column N_c lies in line 0 costs one read more. The
+systematic reader takes line 0 alone while the parity counts are rebuilt,
+and the parity reader reads it again, so the figure is 7 + L. There L is at
+most 5, because line 0 is one of the parity lines.
+
+Repetition makes L grow. Each column holds N_row - n_sys(j) parity bits, so
+a 16QAM line gives each parity stream 3 LLRs where n_sys(j) = 3 and 6 where
+n_sys(j) = 2, and a QPSK line gives 6 where n_sys(j) = 1. L is largest where
+N_r = 3 and the first stage punctures near N_IR = 800. A parity position
+then gets 12 or 13 LLRs (section 6) at 3 per line, and the column N_c can
+leave the first parity line only one parity bit, so the parity positions
+take five lines. With the systematic line 0 this gives L = 6 and a figure of
+12 cycles. A search with the reference model over every 16QAM descriptor on
+three to five codes with N_IR from 800 to 1,300 (every TBS and X_rv) finds
+no L above 6, and 600,000 sampled descriptors of QPSK, of one or two 16QAM
+codes and of larger regions find no L above 5. QPSK gives at most 3. The
+largest first-triple figure of the accepted regions is therefore 12 cycles,
+at the limit.
+
+The figures below were measured by the testbench on the RTL of commit
+db9c269 at LANES = 3.
+
+===========================================================  ===  ==========
+TTI                                                          L    Figure
+===========================================================  ===  ==========
+TBS 625, five 16QAM codes, X_rv 4, N_IR 800 (N_c = 645)      6    12
+TBS 573, five 16QAM codes, X_rv 0, N_IR 801 (N_c = 2)        5    12
+TBS 137, five 16QAM codes, X_rv 0, N_IR 2,400 (run rep137)   4    10
+TBS 7,258, four 16QAM codes, N_IR 19,200 (run transparent)   2    8
+TBS 7,298, five 16QAM codes, N_IR 19,200 (run workload)      2    8
+===========================================================  ===  ==========
+
+In the first row N_r = 3 and the parity reader starts at line 107. Parity-2
+position 0 takes 12 LLRs from lines 107 to 111, and the first stage
+punctures parity-1 position 0. The second row is a direct start with
+column N_c in line 0. In the third row the first stage is transparent, as
+it is in every accepted region for TBS 137, and N_IR 800 and 19,200 give the
+same 10. N_r = 1, so a line gives 12 systematic LLRs and 6 of each parity,
+and the first positions need up to 20 LLRs from lines 0 to 3, which both
+readers share.
+
+At LANES = 6 the dematchers take LANES - 1 = 5 cycles after drain_start to
+build their per-TTI tables, so the first window take comes one cycle later.
+The figure is then at least 8, and a first systematic position of 17 to 20
+LLRs, which takes three cycles at RXW = 8 LLRs a cycle, gives 10. The first
+two rows give 12 at LANES = 3 to 6.
 
 13.3 Measured figures
 ---------------------
