@@ -401,8 +401,9 @@ as follows::
 A full 16QAM TTI fills 1,200 of the 1,536 words. The intake writes by
 read-modify-write on port 0 at nibble granularity. The read-out reads whole
 lines on port 1. It keeps a systematic and a parity line pointer, reads a line
-that both need once for both and otherwise serves the pointer further behind,
-and reads only when the stream FIFO has room for the line and the lines in
+that both need once for both, and otherwise serves the parity pointer unless
+the systematic stream holds fewer than 16 LLRs (lines in flight included). It
+reads only when the stream FIFO has room for the line and the lines in
 flight. It reads at most one line per cycle. When the first columns of the
 matrix hold only systematic bits (N_r = N_row - 1), the parity pointer starts
 at line floor(N_c / C), where C is 6 columns per line for 16QAM and 12 for

@@ -341,7 +341,10 @@ module hsdsch_harq import harq_pkg::*; (
     .q     (creg_ack_hclk)
   );
 
-  // Fields held while the other side samples them, through either reset
+  // Fields held while the other side samples them, through either reset.
+  // Synthesis front ends refuse $past with a depth, so simulation alone
+  // reads these.
+`ifndef SYNTHESIS
   creg_request_held: assert property (@(posedge clk_core_free) disable iff (!core_rst_n)
                                       creg_req_core && !creg_ack_core
                                       |-> $stable({creg_write, creg_addr, creg_wdata})
@@ -351,6 +354,7 @@ module hsdsch_harq import harq_pkg::*; (
                                     creg_ack_hclk
                                     |-> $stable({creg_rdata, creg_error})
                                         && {creg_rdata, creg_error} == $past({creg_rdata, creg_error}, 2));
+`endif
 
   // ==========================================================================
   // Control and parameters

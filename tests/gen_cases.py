@@ -80,9 +80,6 @@ UNKNOWN = 0
 # The one 5-bit code below the soft-value range
 LOWEST_CODE = -16
 
-# Smallest region that pairing accepts, the smallest HARQ memory of 3GPP TS 25.331
-REGION_LEAST = 800
-
 
 # ============================================================================
 # One run
@@ -228,8 +225,6 @@ class Case:
                "new": new, "drop": drop, "tag": self.tag,
                "seq": self.seq if seq is None else seq}
         p = model.params(tbs, mod16, codes, xrv, entry["n_ir"], entry["base"])
-        if p["reject"] is None and entry["n_ir"] < REGION_LEAST:
-            p["reject"] = REGION_SMALL
         tti["params"] = p
 
         # Result by the order of the checks at pairing
