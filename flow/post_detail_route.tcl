@@ -23,6 +23,7 @@ write_db $::env(RESULTS_DIR)/5_2_route_first.odb
 # with ODB-0373: run r12's first round stopped so and was taken back, which
 # left 180 nets over the antenna rules. The nets are free for the diodes.
 unset_dont_touch [get_nets -quiet *_macro_dout*_net]
+unset_dont_touch [get_nets -quiet {*_macro_addr*_net *_macro_wmask*_net}]
 
 # A round whose diodes cannot be legalized is taken back whole, because the
 # routed cells around them must not move

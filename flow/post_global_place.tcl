@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_place.tcl
-# Scan stitching, then the clock cells released for repair
+# Scan stitching, clock cells released, SRAM pin buffers
 # ============================================================================
 
 source $::env(HARQ_FLOW_DIR)/scan_stitch.tcl
@@ -49,5 +49,41 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-connect_supplies
 puts "buffered $count SRAM read data pins, $unused without a load left as they are"
+
+# ----------------------------------------------------------------------------
+# SRAM address and mask buffers
+# ----------------------------------------------------------------------------
+
+# The address and mask pins are held to 0.15 ns of slew at ss (constraints,
+# SRAM slew), and repair judges slew at the driver, not at the far end of a
+# long net: 77 of 220 pins stayed above the limit after repair_design in a
+# placement trial. Each pin gets a buf_4 placed at the pin, and only that
+# buffer's short output net reaches the macro.
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![regexp {^(addr0|addr1|wmask0)\[} $pin]} {
+      continue
+    }
+    set name   "[$inst getName]_[string map {[ _ ] {}} $pin]"
+    set buffer [new_buffer sky130_fd_sc_hd__buf_4 ${name}_buf]
+    lassign [$iterm getAvgXY] found x y
+    place_near $buffer $x $y
+    set feed [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $feed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed
+    $buffer setDoNotTouch 1
+    $feed setDoNotTouch 1
+    incr count
+  }
+}
+connect_supplies
+puts "buffered $count SRAM address and mask pins"

@@ -41,6 +41,13 @@ set_dont_touch $read_buffers
 set_dont_touch $read_nets
 utl::info FLW 960 "[llength $read_buffers] SRAM read buffers and [llength $read_nets] read nets kept as placed"
 
+# The address and mask buffers at their pins likewise
+set pin_buffers [get_cells -quiet {*_macro_addr*_buf *_macro_wmask*_buf}]
+set pin_nets    [get_nets -quiet {*_macro_addr*_net *_macro_wmask*_net}]
+set_dont_touch $pin_buffers
+set_dont_touch $pin_nets
+utl::info FLW 961 "[llength $pin_buffers] SRAM address and mask buffers and [llength $pin_nets] pin nets kept as placed"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -271,8 +278,10 @@ check_placement -verbose
 # Antenna diodes may join the read nets (ODB-0373 on a dont_touch net
 # stopped the repair in a trial of this hook); the nets are free for them
 unset_dont_touch $read_nets
+unset_dont_touch $pin_nets
 source $::env(HARQ_FLOW_DIR)/antennas.tcl
 set_dont_touch $read_nets
+set_dont_touch $pin_nets
 
 # Diodes load the nets that they protect; a net that then misses its slew
 # limit is buffered, and the antennas are checked again

@@ -33,8 +33,14 @@ lib_name = f"{MACRO}_TT_1p8V_25C.lib"
 with open(os.path.join(KIT, "lib", lib_name)) as source:
     liberty = source.read()
 liberty, removed = re.subn(r"^(\s*max_transition\s*:\s*)0\.04(\s*;)", rf"\g<1>{PIN_LIMIT}\2", liberty, flags=re.M)
-if removed == 0:
-    sys.exit(f"{lib_name}: no pin limit of 0.04 ns found")
+if removed != 3:
+    sys.exit(f"{lib_name}: {removed} bus limits of 0.04 ns found, 3 expected")
+
+# The timer reads a slew limit from the pin groups only, not from their bus
+liberty, pinned = re.subn(r"^(\s*)(pin\((addr0|addr1|wmask0)\[\d+:0\]\)\s*\{)",
+                          rf"\1\2\n\1    max_transition : {PIN_LIMIT};", liberty, flags=re.M)
+if pinned != 3:
+    sys.exit(f"{lib_name}: {pinned} address and mask pin groups found, 3 expected")
 write_view(os.path.join(out_dir, lib_name), liberty)
 
 # LEF with a gate area on every input pin
