@@ -38,8 +38,13 @@ module harq_dematch2 import harq_pkg::*; (
   localparam int STEP_W  = $clog2(LANES);
   localparam int LEVELS  = $clog2(RXW);
   localparam int PART_W  = LLR_W + LEVELS;
-  localparam int DEPTH   = 8;
-  localparam int PTR_W   = 3;
+
+  // The room check uses the count before the issuer's take, so the FIFO
+  // holds one take and one emit, plus a group that the check splits.
+  localparam int ROOM    = 3 * LANES - 1;
+  localparam int DEPTH   = 1 << $clog2(ROOM);
+  localparam int PTR_W   = $clog2(DEPTH);
+  localparam int FILL_W  = $clog2(ROOM + 1);
 
   // ==========================================================================
   // Per-TTI constants
@@ -261,6 +266,7 @@ module harq_dematch2 import harq_pkg::*; (
   logic [LANES-1:0]                space_ok;
   logic [LANES-1:0]                lane_emit;
   logic                            space_limited;
+  logic [FILL_W-1:0]               sum_fill;
   logic                            all_done;
   logic [3:0]                      emitted_end;
 
@@ -269,7 +275,7 @@ module harq_dematch2 import harq_pkg::*; (
       lane_open[r] = head_valid && (LANE_W'(r) < lanes_left);
       lane_last[r] = (LANE_W'(r + 1) == lanes_left);
       lane_done[r] = lane_open[r] && (lane_edge[r] <= CNT_W'(rx_avail));
-      space_ok[r]  = (sum_count <= 4'(DEPTH - 1 - r));
+      space_ok[r]  = (sum_fill <= FILL_W'(ROOM - 1 - r));
       lane_emit[r] = lane_done[r] && space_ok[r];
     end
   end
@@ -461,24 +467,24 @@ module harq_dematch2 import harq_pkg::*; (
   logic [DEPTH-1:0][SUM_W:0] sum_store;
   logic [PTR_W-1:0]          sum_head;
   logic [PTR_W-1:0]          sum_tail;
-  logic [3:0]                sum_written;
+  logic [FILL_W-1:0]         sum_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_head    <= '0;
       sum_tail    <= '0;
-      sum_count   <= '0;
+      sum_fill    <= '0;
       sum_written <= '0;
     end else if (start) begin
       sum_head    <= '0;
       sum_tail    <= '0;
-      sum_count   <= '0;
+      sum_fill    <= '0;
       sum_written <= '0;
     end else begin
       sum_head    <= sum_head + PTR_W'(sum_take);
       sum_tail    <= sum_tail + PTR_W'(held_emit);
-      sum_count   <= sum_count + 4'(emit) - 4'(sum_take);
-      sum_written <= sum_count - 4'(sum_take);
+      sum_fill    <= sum_fill + FILL_W'(emit) - FILL_W'(sum_take);
+      sum_written <= sum_fill - FILL_W'(sum_take);
     end
   end
 
@@ -498,10 +504,10 @@ module harq_dematch2 import harq_pkg::*; (
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       sum_data[i] = '0;
-      if (4'(i) < sum_count) begin
+      if (FILL_W'(i) < sum_fill) begin
         sum_data[i] = sum_store[sum_head + PTR_W'(i)];
         for (int m = 0; m < LANES; m++) begin
-          if (4'(i) == sum_written + 4'(m)) begin
+          if ((FILL_W + 1)'(i) == (FILL_W + 1)'(sum_written) + (FILL_W + 1)'(m)) begin
             sum_data[i] = {held_erased[m], lane_sum[m]};
           end
         end
@@ -509,6 +515,13 @@ module harq_dematch2 import harq_pkg::*; (
     end
   end
 
-  assign busy = (setup_left != '0) | (consume_left != '0) | (sum_count != '0);
+  // The issuer compares at most LANES, so a fill above 15 is shown as 15
+  if (FILL_W > 4) begin : g_fill_cap
+    assign sum_count = (sum_fill > FILL_W'(15)) ? 4'd15 : sum_fill[3:0];
+  end else begin : g_fill
+    assign sum_count = 4'(sum_fill);
+  end
+
+  assign busy = (setup_left != '0) | (consume_left != '0) | (sum_fill != '0);
 
 endmodule
