@@ -36,10 +36,10 @@ module harq_combine import harq_pkg::*; (
   output logic                                 busy
 );
 
-  // A slot holds one IR word from its read request until its write-back.
-  // Eight slots cover the read latency, the combine pipeline and the write
-  // arbitration at one word per cycle.
-  localparam int SLOTS   = 8;
+  // A slot holds one IR word from its read request to its write-back, about
+  // nine cycles at full rate. At LANES / 6 words per cycle, 2 * LANES slots
+  // cover twelve cycles, which leaves room for bank conflicts.
+  localparam int SLOTS   = 1 << $clog2(2 * LANES);
   localparam int SLOT_W  = $clog2(SLOTS);
   localparam int PTR_W   = SLOT_W + 1;
   localparam int VALUES  = 6;
