@@ -39,7 +39,8 @@ Power                                  about 110 mW for grid sizing (section 11)
 =====================================  ==========================================
 
 LANES is a parameter of the package ``harq_pkg`` and may be set from 3 to 6.
-It was set at the first synthesis to the value whose cell count came nearest
+The queues of the drain are sized from it (section 13.1), so that every value
+in that range meets the drain limit. It was set at the first synthesis to the value whose cell count came nearest
 the planned size of about 35,000 cells. The counts from the flow's synthesis
 (slang front end, ABC_AREA = 1) are listed below.
 
@@ -269,8 +270,9 @@ b    True rows 0, 1, 2, 3 from stored rows
 ===  ==========================================
 
 It then separates systematic and parity rows with n_sys(j) and the parity
-alternation of section 2.5 into three stream FIFOs, of 64 LLRs for the
-systematic stream and 32 LLRs for each parity stream. Each second-stage
+alternation of section 2.5 into three stream FIFOs, sized from LANES in
+section 13.1 (64 LLRs for the systematic stream and 32 LLRs for each parity
+stream at LANES = 3). Each second-stage
 dematcher walks its stream with the parameters of section 2.4 and produces one
 sum per IR position. A punctured position gives an erasure (no LLR), and a
 repeated position gives the sum of all its copies.
@@ -337,17 +339,17 @@ Cycle          Stage
 t              read-out requests a line on port 1 of all three TTI banks
 t + 3          line data valid, de-rearranged, split and written to the stream FIFOs
 t + 4          each dematcher takes up to RXW = 8 LLRs from its stream window
-t + 5 = N      sums at the heads of the sum FIFOs (depth 8), issue decision
+t + 5 = N      sums at the heads of the sum FIFOs (section 13.1), issue decision
 N + 1          combiner registers the taken sums and combines with its window
 N + 2          combined values valid, harq_dematch1 assembles the beat
 N + 3          beat in the output register, tdec_valid can be high
 =============  ===================================================================
 
 A position that needs more LLRs than one cycle gives is accumulated over several
-cycles before its sum enters the FIFO. The combiner keeps eight word slots per
-stream. A slot holds one IR word from its read request on port 1 until its
-write-back on port 0, so reads run up to eight words ahead of the combine. A
-word read in cycle c is in its slot, and counts toward the stream's IR
+cycles before its sum enters the FIFO. The combiner keeps 2 x LANES word slots
+per stream, rounded up to a power of two (eight at LANES = 3). A slot holds one
+IR word from its read request on port 1 until its write-back on port 0, so
+reads run up to that many words ahead of the combine. A word read in cycle c is in its slot, and counts toward the stream's IR
 readiness, from cycle c + 4. Each word is written back once its six positions
 (or the stream's last position) are combined, with unused values and bits
 31:30 written as 0. Every IR word is read once and written once per TTI, and
@@ -1495,31 +1497,95 @@ Total                7,969       429
 
 The drain figure counts clk_core cycles from the last beat at the dmd port to
 the last transfer on the tdec link, with tdec_ready high. A 7,298-bit block has
-B = 7,322, C = 2 and K = 3,661, so X = 2 x 3,665 = 7,330 triples. At three
-lanes it needs 2 x ceil(3,665 / 3) = 2,444 beats, because a beat never holds
-two code blocks. The budget of 7,400 / 3 + 100 = 2,566 cycles is spent as
-below.
+B = 7,322, C = 2 and K = 3,661, so X = 2 x 3,665 = 7,330 triples. A beat never
+holds two code blocks, so the block needs 2 x ceil(3,665 / LANES) beats. The
+budget of 7,400 / LANES + 100 cycles is spent as below, with one column for
+each value of LANES.
 
-===================================================  ==============
-Step                                                 Cycles
-===================================================  ==============
-Last beat across the intake FIFO and region wake     about 7
-Intake writes of the last five beats                 at most 30
-End of reception to drain_start                      about 5
-drain_start to first line request                    1
-First line request to first tdec_valid               2 + 10
-Beats at one per cycle                               2,444
-Sum                                                  about 2,499
-Margin for bank conflicts and stream refills         about 67
-===================================================  ==============
+===================================================  ======  ======  ======  ======
+Step                                                 3       4       5       6
+===================================================  ======  ======  ======  ======
+Last beat across the intake FIFO and region wake     7       7       7       7
+Intake writes of the last five beats                 30      30      30      30
+End of reception to drain_start                      5       5       5       5
+drain_start to first line request                    1       1       1       1
+First line request to first tdec_valid               12      12      12      12
+Beats at one per cycle                               2,444   1,834   1,466   1,222
+Sum                                                  2,499   1,889   1,521   1,277
+Budget                                               2,566   1,950   1,580   1,333
+Margin for bank conflicts and stream refills         67      61      59      56
+===================================================  ======  ======  ======  ======
 
-The intake line holds because five beats touch at most ten words, and ten
-read-modify-writes take at most 30 cycles even on one bank. Before the fixed
-steps the margin is 122 cycles at three lanes, and similar at the other lane
-counts (116 at 4, 114 at 5 and 111 at 6 lanes). The figure assumes that
-harq_param has finished before the end of reception, which holds when part 2
-reaches the core at least 400 cycles (5.4 us) before the last beat. A later
-part 2 delays the drain by the rest of the parameter computation.
+The wake and the two reception steps are approximate, and the intake step is a
+bound. It holds because five beats touch at most ten words, and ten
+read-modify-writes take at most 30 cycles even on one bank.
+Before the fixed steps the margin is 122, 116, 114 and 111 cycles at LANES = 3
+to 6. The figure assumes that harq_param has finished before the end of
+reception, which holds when part 2 reaches the core at least 400 cycles
+(5.4 us) before the last beat. A later part 2 delays the drain by the rest of
+the parameter computation.
+
+One beat per cycle needs every stream to deliver LANES positions a cycle, so no
+queue of the drain may run dry or fill. The loads come from the 7,298-bit
+block on its accepted regions, N_IR = 7,332 to 21,420. A systematic position
+receives at most 9,600 / 7,332 = 1.31 LLRs, by repetition in the smallest
+region. A parity stream receives at most 4,800 LLRs, or 0.66 per triple, when
+a version with s = 0 punctures every systematic bit of a large region. The
+queues are sized from LANES as listed below.
+
+=================================  ==================================  ====  ====  ====  ====
+Queue (per stream)                 Size                                3     4     5     6
+=================================  ==================================  ====  ====  ====  ====
+Sum FIFO room, sums                3 x LANES - 1                       8     11    14    17
+Sum FIFO storage, sums             room, next power of two             8     16    16    32
+IR word slots                      2 x LANES, next power of two        8     8     16    16
+Systematic ring, LLRs              24 + 8 x LANES, next power of two   64    64    64    128
+Parity ring, LLRs                  12 + 4 x LANES, next power of two   32    32    32    64
+Stream window (RXW), LLRs          fixed                               8     8     8     8
+=================================  ==================================  ====  ====  ====  ====
+
+A dematcher checks the room of its sum FIFO against the fill before the
+issuer's take in the same cycle, which keeps the issue decision out of the
+dematcher's window logic. Lane r emits only while the fill is at most
+room - 1 - r, and a full beat needs a fill of LANES, so a room of 2 x LANES
+carries one beat per cycle. When the check stops a group partway, its last
+lanes emit one cycle later, and the fill can fall by up to LANES - 1 more. A
+room of 3 x LANES - 1 keeps the fill at LANES or more through such a split.
+The issuer reads the fill on 4 bits, so a fill above 15 is shown as 15.
+
+A word slot is held from its read request to the cycle after its write-back
+request. That is eight cycles at least: four until the word counts as ready,
+the issue, three cycles to the write-back request and one more. At full rate a
+stream uses LANES / 6 words per cycle, so 2 x LANES slots cover twelve cycles,
+which leaves room for bank conflicts on both ports.
+
+The read-out requests a line only when the stream's reservations leave room
+for the line's LLRs of that stream, and a reservation is released when the
+dematcher takes the LLRs. A line requested in cycle t is in the stream window
+in t + 5, so a ring holds one line's share plus about six cycles of takes. A
+line holds at most 24 systematic LLRs and 12 LLRs of each parity stream. At
+LANES triples per cycle the systematic stream takes at most 4/3 x LANES LLRs
+per cycle and a parity stream at most 2/3 x LANES, which gives
+24 + 8 x LANES and 12 + 4 x LANES entries.
+
+The repetition and puncturing patterns spread the LLRs evenly, so a group of
+LANES systematic positions holds at most ceil(1.31 x LANES) LLRs, which is 8
+at LANES = 6. The window of RXW = 8 LLRs therefore never splits a group of the
+7,298-bit block. The output FIFO and the issuer's 8 credits need no change,
+because a credit returns five cycles after its beat is issued. The issuer's
+mask window of 3 x LANES positions also carries LANES positions per cycle.
+
+The drain figures measured by the testbench's workload run are listed below.
+Each column is the testbench built with LANES set to that value in
+``harq_pkg``, on the RTL of commit 7441e80.
+
+===================================================  ======  ======  ======  ======
+Figure                                               3       4       5       6
+===================================================  ======  ======  ======  ======
+drain_cycles (workload)                              2,477   1,867   1,499   1,259
+Limit                                                2,566   1,950   1,580   1,333
+Margin                                               89      83      81      74
+===================================================  ======  ======  ======  ======
 
 13.2 First triple
 -----------------

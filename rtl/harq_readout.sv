@@ -36,8 +36,8 @@ module harq_readout import harq_pkg::*; (
   localparam int SHIFT_W    = $clog2(LINE_LLRS);
   localparam int COUNT_W    = $clog2(LINE_LLRS + 1);
   localparam int PAR_LLRS   = LINE_LLRS / 2;
-  // A line plus six cycles of LLRs, at up to 4/3 per systematic position
-  // and 2/3 per parity position
+  // A line plus six cycles of takes, at up to 4/3 systematic and 2/3
+  // parity LLRs per triple
   localparam int SYS_DEPTH  = 1 << $clog2(LINE_LLRS + 8 * LANES);
   localparam int PAR_DEPTH  = 1 << $clog2(PAR_LLRS + 4 * LANES);
   localparam int FILL_W     = $clog2(SYS_DEPTH + 1);
