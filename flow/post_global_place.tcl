@@ -59,7 +59,8 @@ puts "buffered $count SRAM read data pins, $unused without a load left as they a
 # SRAM slew), and repair judges slew at the driver, not at the far end of a
 # long net: 77 of 220 pins stayed above the limit after repair_design in a
 # placement trial. Each pin gets a buf_4 placed at the pin, and only that
-# buffer's short output net reaches the macro.
+# buffer's short output net reaches the macro. The buffer stays free, since
+# repair must be able to buffer the net that feeds it.
 set count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -80,7 +81,6 @@ foreach inst [$block getInsts] {
     $iterm connect $feed
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $feed
-    $buffer setDoNotTouch 1
     $feed setDoNotTouch 1
     incr count
   }

@@ -41,12 +41,10 @@ set_dont_touch $read_buffers
 set_dont_touch $read_nets
 utl::info FLW 960 "[llength $read_buffers] SRAM read buffers and [llength $read_nets] read nets kept as placed"
 
-# The address and mask buffers at their pins likewise
-set pin_buffers [get_cells -quiet {*_macro_addr*_buf *_macro_wmask*_buf}]
-set pin_nets    [get_nets -quiet {*_macro_addr*_net *_macro_wmask*_net}]
-set_dont_touch $pin_buffers
+# The nets from the address and mask buffers to their pins likewise
+set pin_nets [get_nets -quiet {*_macro_addr*_net *_macro_wmask*_net}]
 set_dont_touch $pin_nets
-utl::info FLW 961 "[llength $pin_buffers] SRAM address and mask buffers and [llength $pin_nets] pin nets kept as placed"
+utl::info FLW 961 "[llength $pin_nets] SRAM address and mask pin nets kept as placed"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_propagated_clock [all_clocks]

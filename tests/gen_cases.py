@@ -844,14 +844,17 @@ def drain_lanes():
         case.emit("figure_drain")
 
     # Five 16QAM codes, from the smallest region that holds the systematic stream to the whole
-    # IR buffer
-    for n_ir in (19200, 21420, 9600, case.random.randint(7332, 21420)):
+    # IR buffer. At six lanes 7,332 bits with X_rv 0 load the systematic ring most, 21,420 with
+    # X_rv 0 the IR word slots, and 21,420 with X_rv 1, which punctures every systematic bit, the
+    # parity rings.
+    for n_ir, xrv in ((19200, case.random.randint(0, 7)), (21420, 1), (9600, case.random.randint(0, 7)),
+                      (7332, case.random.randint(0, 7))):
         case.config(2, 0, n_ir)
         block(1, 5, 0, True)
-        block(1, 5, case.random.randint(0, 7), False)
+        block(1, 5, xrv, False)
 
-    # One QPSK code, two to four 16QAM codes
-    case.config(2, 0, 19200)
+    # One QPSK code, two to four 16QAM codes, on a region drawn from 7,332 to 21,420
+    case.config(2, 0, case.random.randint(7332, 21420))
     for mod16, codes in ((0, 1), (1, 2), (1, 3), (1, 4)):
         block(mod16, codes, 0, True)
         block(mod16, codes, case.random.randint(0, 7), False)
