@@ -12,7 +12,8 @@ covers it. Rows R2-1 to R2-5 were found in a later pass over the same
 architecture. Rows F-1 and F-2 were found while the design was built. Rows
 DR-14 to DR-17 come from a review of the clk_core budget and the floorplan
 after run r09, worked stage by stage from the ss and tt Liberty, and they
-replace the budget of DR-8.
+replace the budget of DR-8. Rows DR-47 to DR-50 were found on release 1.2
+and are mended in the RTL, constraints and flow of release 1.3.
 
 The named bench runs pass on the RTL, and the scan shift simulation and the
 four-state reset simulation pass on the placed netlist and the RTL. The
@@ -174,7 +175,7 @@ and its record gives their figures.
        lines in runs before its first read, for a first-triple figure of 15.
      - Serious
      - The parity reader starts at line floor(N_c / columns per line), the
-       first line with a parity bit. The figure is 9.
+       first line with a parity bit. The figure is 8.
      - transparent
    * - F-2
      - At four lanes each dematcher produced at most as many sums a cycle as
@@ -682,3 +683,47 @@ sign-off and DR-46 from run r15's global routing.
        hook counted no slew violation, against 54 on run r15.
      - global-routing report of runs r15 and r16; signoff electrical check
        in make signoff on run r16
+   * - DR-47
+     - At LANES = 6 a 7,298-bit block drained in 2,068 to 2,193 cycles
+       against 1,333. The sum FIFO (8 sums, room checked against the fill
+       before the issuer's take), the IR word slots (8 a stream) and the
+       read-out rings were sized for three lanes.
+     - Serious
+     - Each queue is sized from LANES (specification, section 13.1). The
+       bench's runs give 1,259, 1,499 and 1,867 cycles on the workload at
+       LANES 6, 5 and 4, and LANES 3 keeps its sizes.
+     - drain_lanes in make bench-lanes LANES=4, 5 and 6
+   * - DR-48
+     - In a region of 800 soft bits (TBS 625 on five 16QAM codes, X_rv 4)
+       the first-triple figure was 14, and near N_IR = N_sys + 2 it reached
+       36, against 12. The read-out served the reader further behind, so
+       systematic lines that the first triple does not need were read
+       between the parity lines.
+     - Serious
+     - The read-out serves the parity reader first while the systematic
+       stream holds 16 LLRs, and pairing refuses regions below 800 soft
+       bits with REGION_TOO_SMALL. The largest figure of the accepted
+       regions is 12 (specification, section 13.2).
+     - small_regions
+   * - DR-49
+     - hresetn during a PROC_CFG write cleared creg_write, creg_addr and
+       creg_wdata while the core's synchronized request was still up, so the
+       core could write a partly cleared entry. rst_core_n likewise cleared
+       creg_rdata and creg_error under the hclk side's synchronized
+       acknowledge: a read returned 0 with OKAY, and a refused write could
+       answer OKAY or a one-cycle ERROR.
+     - Serious
+     - The handshake fields have no reset and load only when a request
+       rises after the previous acknowledge has fallen. Only hresp samples
+       creg_error, so every ERROR takes two cycles (specification, section
+       9).
+     - creg_reset, with the assertions creg_request_held and
+       creg_reply_held
+   * - DR-50
+     - The SRAM address and mask pins are characterized only up to 0.04 ns
+       of input slew, and run r16 drove them at up to 0.763 ns under the
+       design-wide limit of 1.0 ns.
+     - Moderate
+     - Each of the 220 pins is driven by a buf_4 placed at the pin, and the
+       flow's SRAM view holds them to 0.15 ns at ss.
+     - make sram-slew in make signoff

@@ -437,6 +437,12 @@ on release 1.1's routed database, so the RTL, model, bench and flow scripts
 of release 1.1 stay as they are and ``make final`` still rebuilds its
 database.
 
+Release 1.3 builds the saturation from its RTL, so the ECO is no longer
+part of the build or of CI. Its patches, scripts, timing models and sign-off
+configuration stay in ``eco/``, and the Makefile targets named in this
+section (``make eco``, ``make eco-handoff``, and ``make signoff`` on both
+releases) run at commit ``3a9b980``.
+
 2.1 Patched Sources
 -------------------
 

@@ -1693,21 +1693,23 @@ two rows give 12 at LANES = 3 to 6.
 13.3 Measured figures
 ---------------------
 
-The figures below were measured on the RTL of commit f9d09e4 by the
-testbench, which prints them from its runs.
+The figures below were measured at LANES = 3 on the RTL of commit 981ddba by
+the testbench, which prints them from its runs (sign-off function checks).
+Section 13.1 gives the drain at LANES = 4 to 6.
 
 ============================================  ==========  ==========
 Figure                                        Measured    Limit
 ============================================  ==========  ==========
 lanes                                         3           3 to 6
-drain_cycles (workload)                       2,477       2,566
-first_triple_cycles (workload)                9           12
-first_triple_cycles (largest of all runs)     10          12
+drain_cycles (workload)                       2,476       2,566
+drain_cycles (largest of run drain_lanes)     2,477       2,566
+first_triple_cycles (workload)                8           12
+first_triple_cycles (largest of all runs)     12          12
 ============================================  ==========  ==========
 
-The largest first-triple figure comes from the 137-bit run. The workload, the
-transparent and the multiple process runs give 9 and the other eight runs
-give 7.
+The largest first-triple figure comes from run small_regions (regions of
+800 soft bits), the next from run rep137 (10). The workload, drain_lanes,
+multi_proc and transparent runs give 8, and the others 7.
 
 13.4 Intake rate
 ----------------
@@ -1750,13 +1752,12 @@ the worst rounding case (section 4.2).
 14 RTL Freeze
 =================
 
-The RTL is frozen. It was last changed in commit 0a8edd7, which declared
-the unpacked register arrays of harq_dematch2 and harq_issue as packed
-arrays and registered the intake's permuted column, so that every flop keeps
-its RTL name through synthesis. From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, and its commit names it.
-
-The layout of run r09 was built from the RTL before that change. Each of the
-three edited modules was proved equal to its previous version from a zero
-start (ABC ``dprove``), and the bench gives the same figures on both.
-Run r10 is the first layout of the frozen RTL.
+The RTL was frozen at commit 0a8edd7 for release 1.1, and every later
+change has a reason from a failing test or a design review row, named in its
+commit. Release 1.3 takes the symmetric saturation of release 1.2 into the
+RTL and mends the three faults of design review rows DR-47 to DR-49: the
+queue sizes of the drain follow LANES (harq_dematch2, harq_combine,
+harq_readout), the read-out serves the parity reader first and pairing
+refuses regions below 800 soft bits (harq_readout, harq_param), and the
+core-register handshake holds its fields through either reset (harq_ahb,
+harq_ctrl). Its layout is built from this RTL by the flow, not by an ECO.
