@@ -682,3 +682,78 @@ gave "ci: 8 passed, 0 failed" in 32 minutes, while run r20's global routing
 and detailed routing ran beside it on the same machine. The two new steps
 are the patched copy (``make eco-src``) and its bench and coverage; the
 mutants of the patched design run in ``make signoff``.
+
+=============
+3 Release 1.3
+=============
+
+Release 1.3 is a new layout built by the flow from the RTL, in place of an
+ECO on release 1.2's database, because three of its four mends change
+logic in five modules. Its RTL carries release 1.2's symmetric saturation
+and the mends of design review rows DR-47 to DR-50, and its constraints and
+flow carry the SRAM pin buffers of DR-50.
+
+3.1 Changes from Release 1.2
+----------------------------
+
+The changes are listed below.
+
+==========================  ==================================================
+Area                        Change
+==========================  ==================================================
+Saturation                  The combined soft values stay within -15 to 15,
+                            now in the RTL, model and bench (release 1.2's
+                            patches, commit ``cf25ce7``)
+Drain at LANES 4 to 6       The sum FIFO, IR word slots and read-out rings
+                            are sized from LANES (specification, section
+                            13.1). LANES = 3 keeps its sizes.
+First triple                The read-out serves the parity reader first
+                            while the systematic stream holds 16 LLRs.
+                            Pairing refuses regions below 800 soft bits
+                            with REGION_TOO_SMALL (specification, sections
+                            5.3 and 13.2).
+Core-register handshake     creg_write, creg_addr, creg_wdata, creg_rdata
+                            and creg_error have no reset and hold while the
+                            other side samples them. Only hresp samples
+                            creg_error, so every ERROR takes two cycles
+                            (specification, section 9).
+SRAM address and mask pins  A buf_4 at each of the 220 pins, held to 0.15 ns
+                            at ss by the flow's SRAM view and checked by
+                            ``make sram-slew`` (integration notes, section 9)
+Build                       ``make signoff`` and CI build and sign off one
+                            layout. The release 1.2 ECO runs at ``3a9b980``.
+==========================  ==================================================
+
+3.2 Tests of the Mends
+----------------------
+
+Each mend has a test that fails on the RTL before it and passes after it,
+listed below. The runs before a mend used the committed test on the RTL of
+the commit named, and the runs after it the RTL of ``981ddba``.
+
+==================  =======================  ================================  ==================================
+Mend                Test                     Before                            After
+==================  =======================  ================================  ==================================
+Drain at LANES 6    drain_lanes and          ``0d10f91``: BENCH LANES FAIL,    BENCH LANES PASS, 12 runs; drains
+                    workload in ``make       drain_lanes 16 of 16 drains over  of drain_lanes at most 1,269 and
+                    bench-lanes LANES=6``    1,333 (2,069 to 2,194 cycles),    workload 1,266 cycles
+                                             workload 2,069
+First triple        small_regions            ``eb5978d``: BENCH FAIL, first-   PASS, largest figure 12; N_IR 799
+                                             triple figure 14 on N_IR 800      and 167 end with REGION_TOO_SMALL
+                                             (TBS 625, X_rv 4)
+Handshake reset     creg_reset with the      ``eb5978d`` with the assertions:  PASS, no assertion fires
+                    assertions               creg_request_held fails under
+                    creg_request_held and    hresetn
+                    creg_reply_held
+SRAM pin slew       ``make sram-slew``       FAIL on an unrepaired placement   see section 3.3
+                                             (4.287 ns, 220 of 220 pins over)
+==================  =======================  ================================  ==================================
+
+The sign-off function checks on ``981ddba`` (``signoff run --only
+lock,design,bench,coverage,mutants``) pass: bench 18 of 18, coverage
+98.17% of lines and 97.45% of branches, mutants 29 of 30 and 17 of 20 in
+control logic. The survivors 28, 96, 99 and 101 are those of releases 1.1
+and 1.2, with the reasons of sections 1.5 and 2.1. ``make bench-lanes``
+passes every run at LANES = 4, 5 and 6, with the largest drains 1,870,
+1,505 and 1,269 cycles against 1,950, 1,580 and 1,333 (specification,
+section 13.1).

@@ -1610,16 +1610,20 @@ at LANES = 6. The window of RXW = 8 LLRs therefore never splits a group of the
 because a credit returns five cycles after its beat is issued. The issuer's
 mask window of 3 x LANES positions also carries LANES positions per cycle.
 
-The drain figures measured by the testbench's workload run are listed below.
-Each column is the testbench built with LANES set to that value in
-``harq_pkg``, on the RTL of commit 7441e80.
+The drain figures measured by the testbench are listed below. Each column
+is the testbench built with LANES set to that value in ``harq_pkg`` (``make
+bench-lanes``; the sign-off bench at LANES = 3), on the RTL of commit
+981ddba. Run drain_lanes drains the 7,298-bit block sixteen times, on five
+16QAM codes at N_IR 7,332, 9,600, 19,200 and 21,420 and on one QPSK code and
+two to four 16QAM codes.
 
 ===================================================  ======  ======  ======  ======
 Figure                                               3       4       5       6
 ===================================================  ======  ======  ======  ======
-drain_cycles (workload)                              2,477   1,867   1,499   1,259
+drain_cycles (workload)                              2,476   1,868   1,503   1,266
+drain_cycles (largest of run drain_lanes)            2,477   1,870   1,505   1,269
 Limit                                                2,566   1,950   1,580   1,333
-Margin                                               89      83      81      74
+Margin                                               89      80      75      64
 ===================================================  ======  ======  ======  ======
 
 13.2 First triple
