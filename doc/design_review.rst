@@ -690,8 +690,8 @@ sign-off and DR-46 from run r15's global routing.
        read-out rings were sized for three lanes.
      - Serious
      - Each queue is sized from LANES (specification, section 13.1). The
-       bench's runs give 1,259, 1,499 and 1,867 cycles on the workload at
-       LANES 6, 5 and 4, and LANES 3 keeps its sizes.
+       bench's runs give at most 1,269, 1,505 and 1,870 cycles at LANES 6,
+       5 and 4 (commit 981ddba), and LANES 3 keeps its sizes.
      - drain_lanes in make bench-lanes LANES=4, 5 and 6
    * - DR-48
      - In a region of 800 soft bits (TBS 625 on five 16QAM codes, X_rv 4)
