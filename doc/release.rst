@@ -635,20 +635,26 @@ release 1.1's in the last digits of their tables.
 2.5 ``make signoff`` on Both Releases
 -------------------------------------
 
-``make signoff`` (``scripts/signoff_all.sh``) builds release 1.1 with
-``make final``, applies the ECO with ``make eco``, builds the hand-off
-views of both databases, and runs the whole sign-off and every own check
-on both side by side. It has not yet run end to end from a clean checkout.
-A run in a fresh clone at ``866acea`` with ``NUM_CORES=12`` reached the
-tree stage after 70 minutes (synthesis, floorplan and placement done) and
-was stopped, because run r22's sign-off failure had made that commit's ECO
-obsolete. From the stage times of runs r20, r23 and r24 on this machine,
-a whole run takes about five and a half hours: ``make final`` about 176
-minutes, ``make eco`` about 20, the two hand-offs about 20, and the two
-sign-off runs side by side at three jobs each about 90.
+``make signoff`` (``scripts/signoff_all.sh`` at ``3a9b980``) builds
+release 1.1 with ``make final``, applies the ECO with ``make eco``, builds
+the hand-off views of both databases, and runs the whole sign-off and every
+own check on both side by side. Run r25 ran it in a fresh clone of
+``3a9b980`` with ``NUM_CORES=12``, in 4 h 02 min: ``make final`` 159
+minutes, ``make eco`` 30, the two hand-offs 12, and the sign-off runs and
+own checks 41. Every figure of the two layouts equals runs r20 and r24. The
+release 1.1 sign-off run gave "SIGNOFF PASS hsdsch_harq: 30 passed; not
+applicable: lock, frozen, levels, faults" (the lock check finds no locked
+limits from a clone outside the project's folder). The release 1.2
+sign-off run was stopped after nine minutes by the kernel's out-of-memory
+killer, because the machine's memory was shared with the detailed route of
+run r26, and gave no verdict. The own checks of both databases gave the
+results of the table below, and the call ended with "signoff-all: 13
+passed, 3 failed" (the two clock checks and the release 1.2 run). The
+release 1.2 sign-off run was then started again by hand in the same clone
+on the same databases (record ``r25_make_signoff_release_1_2.rst``).
 
-The steps of ``make signoff`` were run one by one on the databases of this
-session instead (logs not committed):
+Before run r25 the steps of ``make signoff`` were run one by one on the
+databases of runs r20 and r24 (logs not committed):
 
 ======================================  ===================================================
 Step                                    Result
@@ -745,8 +751,8 @@ Handshake reset     creg_reset with the      ``eb5978d`` with the assertions:  P
                     assertions               creg_request_held fails under
                     creg_request_held and    hresetn
                     creg_reply_held
-SRAM pin slew       ``make sram-slew``       FAIL on an unrepaired placement   see section 3.3
-                                             (4.287 ns, 220 of 220 pins over)
+SRAM pin slew       ``make sram-slew``       FAIL on an unrepaired placement   PASS on run r26, worst 0.115 ns
+                                             (4.287 ns, 220 of 220 pins over)  at ss
 ==================  =======================  ================================  ==================================
 
 The sign-off function checks on ``981ddba`` (``signoff run --only
@@ -757,3 +763,46 @@ and 1.2, with the reasons of sections 1.5 and 2.1. ``make bench-lanes``
 passes every run at LANES = 4, 5 and 6, with the largest drains 1,870,
 1,505 and 1,269 cycles against 1,950, 1,580 and 1,333 (specification,
 section 13.1).
+
+3.3 Layout and Sign-off
+-----------------------
+
+Run r26 built release 1.3 with ``make final NUM_CORES=12`` at ``981ddba``
+from an empty build folder in 144 minutes, and ``make signoff`` ran on its
+databases at ``1ab2cf6``, the commit that adds its timing models. The
+results are listed below (record ``r26_release_1_3.rst``).
+
+==========================  ====================================================
+Item                        Result
+==========================  ====================================================
+Sign-off run                SIGNOFF PASS hsdsch_harq: 30 passed; not applicable:
+                            frozen, levels, faults, record (``-j 6 --record``)
+Setup, worst                +1.158 ns (func, ss), +20.449 ns (shift, ss)
+Hold, worst                 +0.169 ns (func, ff), +0.099 ns (shift, ff)
+Slew                        no pin over; worst 0.115 ns at ss, at an SRAM
+                            address pin
+Static drop and power       3.65 mV on VDD (0.20%), 83.31 mW on the workload
+Utilization over the L      44.699% on ``3_place`` (held), 46.050% final
+Own checks                  xcheck PASS; scan shift PASS (8 chains, longest
+                            1,277 flops); floorplan PASSED; SRAM slew PASS
+                            (0.115 ns); clock check 10 of 11, insertion at ss
+                            4.931 ns against 3.5 ns
+Hand-off views              trunk spread 0.195 ns at ss and 0.061 ns at ff;
+                            timing models committed in ``liberty/``
+==========================  ====================================================
+
+The call ended with "signoff-all: 8 passed, 1 failed", the failure being
+the clock check's insertion at ss, which stays on the pending list with its
+figure. ``make signoff`` ran on databases that ``make final`` had built
+from an empty folder in the same checkout, not as one call from a clean
+checkout.
+
+3.4 Open Items
+--------------
+
+The open items of release 1.3 are the clk_core insertion at ss (4.931 ns
+against 3.5 ns) and the acceptance of the notch pins, both on the pending
+list. The first-triple figure meets its limit with no margin in regions of
+800 to about 1,300 soft bits, and the SRAM address and mask pins lie above
+the slew that the kit characterizes (integration notes, section 9). The
+handshake assertions run in RTL simulation only.

@@ -49,6 +49,8 @@ r21    ECO placement       n/a       n/a       n/a     n/a        n/a    18 cell
 r22    ECO, signoff        +1.164    0         +0.064  n/a        0      18 cells ECO      held-wire ECO route; one flag net over limits
 r23    ECO, signoff        n/a       n/a       n/a     n/a        n/a    27 cells ECO      flags buffered; one data tap over limits
 r24    ECO, signoff        +1.164    0         +0.064  n/a        0      35 cells ECO      taps buffered; release 1.2 SIGNOFF PASS
+r25    make signoff        +1.164    0         +0.064  0          0      46.044% final     release 1.2 rebuilt from a clean clone
+r26    routed, signoff     +1.158    0         +0.099  0          0      46.050% final     release 1.3 from the RTL; SIGNOFF PASS
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -101,3 +103,10 @@ r23's run was stopped before its end, so its slack is not recorded here);
 area as the cells that the ECO adds. Records:
 ``r22_saturation_eco_route.rst``, ``r23_saturation_eco_flag_buffers.rst``,
 ``r24_saturation_eco_tap_buffers.rst``.
+Row r25 is ``make signoff`` at ``3a9b980`` in a fresh clone (release 1.1
+rebuilt, the release 1.2 ECO applied, both signed off); its figures are
+release 1.1's sign-off run (record ``r25_make_signoff_release_1_2.rst``).
+Row r26 is the first layout of release 1.3, ``make final`` at ``981ddba``
+from an empty build folder and ``make signoff`` at ``1ab2cf6`` (setup
+func ss, the worst hold at ff over both modes; record
+``r26_release_1_3.rst``).
