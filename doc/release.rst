@@ -651,7 +651,10 @@ run r26, and gave no verdict. The own checks of both databases gave the
 results of the table below, and the call ended with "signoff-all: 13
 passed, 3 failed" (the two clock checks and the release 1.2 run). The
 release 1.2 sign-off run was then started again by hand in the same clone
-on the same databases (record ``r25_make_signoff_release_1_2.rst``).
+on the same databases, with the command of ``make signoff``, and gave
+"SIGNOFF PASS hsdsch_harq_eco: 30 passed; not applicable: lock, levels,
+faults, record" in 40 minutes, with run r24's figures (record
+``r25_make_signoff_release_1_2.rst``).
 
 Before run r25 the steps of ``make signoff`` were run one by one on the
 databases of runs r20 and r24 (logs not committed):

@@ -59,3 +59,15 @@ databases that run r25 had built, with the command of ``make signoff``
 (``signoff run signoff/hsdsch_harq_eco.toml -D variant=eco --out
 build/signoff/hsdsch_harq_eco -j 4 --record``), beside the sign-off run of
 run r26.
+It took 40 minutes and gave::
+
+   SIGNOFF PASS hsdsch_harq_eco: 30 passed; not applicable: lock, levels, faults, record
+
+Its figures equal run r24's: setup slack +1.164 ns, hold +0.064 ns, power
+82.599 mW, and the [frozen] figures cells_added 35, cells_removed,
+cells_moved and cells_resized 0, nets_rerouted 144 (goals 11 of 11). With
+it, both releases of ``3a9b980`` have a SIGNOFF PASS verdict and every own
+check of ``make signoff`` on databases built from a clean checkout. The
+release 1.2 verdict comes from the second call, not from the one call of
+``make signoff``, and the clock checks of both miss the insertion at ss
+(4.903 ns), as listed.

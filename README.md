@@ -37,8 +37,9 @@ scripts, timing models and sign-off configuration stay in `eco/`, and they
 run at commit `3a9b980` (`make eco`, and `make signoff` on both releases).
 Run r25 ran that `make signoff` in a fresh clone: 4 h 02 min, release 1.1
 SIGNOFF PASS; its release 1.2 sign-off run was stopped by the machine's
-out-of-memory killer and was run again on the same databases (release
-notes, section 2.5).
+out-of-memory killer, and the same command run again on the same
+databases gave SIGNOFF PASS (30 passed) in 40 minutes (release notes,
+section 2.5).
 
 This README's figures come from commits `981ddba` to the one that carries
 it, unless a row names another; each row names its run.
