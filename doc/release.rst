@@ -800,6 +800,15 @@ figure. ``make signoff`` ran on databases that ``make final`` had built
 from an empty folder in the same checkout, not as one call from a clean
 checkout.
 
+The release run, ``signoff run signoff/hsdsch_harq.toml --release -j 6``
+at ``8adda2a`` on run r26's database, took 36 minutes beside run r25's
+release 1.2 sign-off run and gave::
+
+   SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.3 is therefore commit ``8adda2a``, the layout of run r26, with the
+documents of the commits that follow it.
+
 3.4 Open Items
 --------------
 

@@ -96,3 +96,15 @@ ns, trunk spread 0.195 and 0.062 ns, gating 99.4% of 7,663 flops and 20 of
 20 SRAM clock pins, enables +7.674 ns setup and +3.879 ns hold at ss, and
 126 ps of clock-pin slew at tt. The hand-off trunk reads the same spread
 (integration notes, section 10).
+
+Release run
+-----------
+
+``signoff run signoff/hsdsch_harq.toml --release -j 6`` at ``8adda2a``, the
+commit that records this run's figures and documents, took 36 minutes on
+the same database and gave::
+
+   SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels, faults
+
+Its record check compares the run's figures with those that ``make
+signoff`` wrote to ``runs/signoff.csv`` and passes 19 of 19.

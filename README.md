@@ -20,13 +20,15 @@ between them.
 
 ## Status
 
-Release 1.3 is the layout of run r26, built by the flow from the RTL. The
+Release 1.3 is commit `8adda2a`, the layout of run r26, built by the flow
+from the RTL. The
 RTL carries release 1.2's symmetric saturation and mends four faults of
 release 1.2: the drain at LANES 4 to 6, the first triple in regions of 800
 soft bits and below, the core-register handshake under a reset of one
 side, and the input slew of the SRAM address and mask pins (design review
 rows DR-47 to DR-50). Each mend has a bench run or check that fails before
-it and passes after it (release notes, section 3.2). `make signoff` on run
+it and passes after it (release notes, section 3.2). Its release run of the
+sign-off command gives SIGNOFF PASS (31 passed), and `make signoff` on run
 r26 gives SIGNOFF PASS (30 passed) and passes every own check except the
 clock check, which misses the clk_core insertion at ss as releases 1.1 and
 1.2 did, so the block is not signed off. The release notes give the runs,
@@ -75,7 +77,7 @@ release 1.3 and the run and commit that measured each.
 | Routing rules | no violation | none | `make signoff`, r26, `1ab2cf6` | met |
 | DRC and LVS | no violation; match | no violation; 10 of 10 | `make signoff`, r26, `1ab2cf6` | met |
 | Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.31 mW on the workload | `make signoff`, r26, `1ab2cf6` | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults, record | `make signoff`, r26, `1ab2cf6` | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 31 passed; not applicable: frozen, levels, faults (30 passed with `--record` in `make signoff`) | `signoff run --release`, r26, `8adda2a` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r26 | met |
 | Scan shift through every chain | every chain shifts | 8 chains, longest 1,277 flops | `make scan-shift` in `make signoff`, r26 | met |
 | Notch pins accepted by the turbo decoder's owner | accepted | not accepted | integration notes, pin list | open |
