@@ -31,12 +31,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cell
 # Slew
 # ----------------------------------------------------------------------------
 
-# The kit limit of 0.04 ns on the SRAM address and mask pins (addr0, addr1,
-# wmask0) is below any driver at ss. The flow's run-time SRAM view raises it
-# to 0.15 ns, which a buf_4 beside the macro meets at ss with up to about
-# 25 fF of pin and wire, and make sram-slew holds the routed block to it.
-# A pin limit cannot be set here, so sign-off holds those pins to the
-# design-wide limit below. The kit characterizes the pins only up to
-# 0.04 ns, so their setup and hold above that come from the end of its
-# tables (constant 0.103 and -0.056 ns).
+# The kit Liberty limits the SRAM address and mask pins (addr0, addr1,
+# wmask0) to 0.04 ns. The flow's run-time SRAM view raises that to 0.15 ns,
+# which the buf_4 placed at each pin meets at ss. A pin limit cannot be set
+# here, so this file holds those pins to the design-wide limit below. The
+# kit characterizes the pins only up to 0.04 ns, so the setup and hold of a
+# pin above that slew come from the end of its tables (constant 0.103 and
+# -0.056 ns).
 set_max_transition 1.000 [current_design]
