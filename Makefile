@@ -214,6 +214,12 @@ clock-check:
 SRAM_ODB  ?= $(RESULTS)/6_final.odb
 SRAM_SPEF ?=
 
+# Slew at an SRAM address pin from the fastest sky130hd drivers at ss,
+# against the kit's 0.04 ns (integration notes, section 9)
+.PHONY: sram-pin-drive
+sram-pin-drive:
+	DRIVE_WORK=$(BUILD)/sram_pin_drive sta -no_init -no_splash -exit scripts/sram_pin_drive.tcl
+
 .PHONY: sram-slew
 sram-slew: sram-views
 	SRAM_ODB=$(SRAM_ODB) SRAM_SPEF=$(SRAM_SPEF) \
@@ -269,6 +275,77 @@ eco-supplies:
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc $(RESULTS)/1_2_yosys.v $(SUPPLY_RESULTS)/
 
 # ----------------------------------------------------------------------------
+# Release 1.4 ECO: regional clock delay stages
+# ----------------------------------------------------------------------------
+
+# Three regional delay stages of the routed database resized, in the variant
+# clock_eco, then the flow's own finishing steps and GDS. The stages and
+# their legalization (eco/clock_eco.tcl), the nets on them routed in a
+# scratch session that holds every other wire (eco/hold_route.py), and
+# their wires spliced into the patched database (eco/def_wires.py,
+# eco/splice_eco.tcl). clock-eco reruns only when the released database or
+# a script changed in content; clock-eco-run always runs, on CLOCK_ECO_IN.
+CLOCK_ECO_VARIANT ?= clock_eco
+CLOCK_ECO_RESULTS  = $(WORK_HOME)/results/sky130hd/hsdsch_harq/$(CLOCK_ECO_VARIANT)
+CLOCK_ECO_IN      ?= $(RESULTS)/6_final.odb
+CLOCK_ECO_BASE    ?= $(RESULTS)
+CLOCK_ECO_WORK     = $(BUILD)/eco/$(CLOCK_ECO_VARIANT)/work
+CLOCK_ECO_REPORTS  = $(BUILD)/eco/$(CLOCK_ECO_VARIANT)/reports
+CLOCK_ECO_LOGS     = $(WORK_HOME)/logs/sky130hd/hsdsch_harq/$(CLOCK_ECO_VARIANT)
+CLOCK_ECO_SCRIPTS := eco/clock_eco.tcl eco/hold_route.py eco/def_wires.py eco/splice_eco.tcl flow/fastroute.tcl
+ECO_THREADS       ?= $(NUM_CORES)
+CLOCK_ECO_ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                       WORK_HOME=$(WORK_HOME) \
+                       FLOW_VARIANT=$(CLOCK_ECO_VARIANT) \
+                       SRAM_VIEWS=$(SRAM_VIEWS) \
+                       NUM_CORES=$(ECO_THREADS) \
+                       PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: clock-eco clock-eco-run clock-eco-finish clock-eco-handoff clock-eco-liberty
+clock-eco: final
+	stamp=$$(cat $(RESULTS)/.stamp_finish $(CLOCK_ECO_SCRIPTS) | sha256sum | cut -d' ' -f1); \
+	if [ -s $(CLOCK_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(CLOCK_ECO_RESULTS)/.stamp_eco 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "clock-eco: ECO database is current"; \
+	else \
+	  $(MAKE) clock-eco-run && \
+	  echo $$stamp > $(CLOCK_ECO_RESULTS)/.stamp_eco && \
+	  cp $(CLOCK_ECO_RESULTS)/.stamp_eco $(CLOCK_ECO_RESULTS)/.stamp_finish; \
+	fi
+
+clock-eco-run: sram-views
+	rm -rf $(CLOCK_ECO_RESULTS) $(CLOCK_ECO_WORK) $(CLOCK_ECO_REPORTS)
+	mkdir -p $(CLOCK_ECO_RESULTS) $(CLOCK_ECO_WORK) $(CLOCK_ECO_REPORTS) $(CLOCK_ECO_LOGS)
+	cp $(CLOCK_ECO_BASE)/1_2_yosys.v $(CLOCK_ECO_BASE)/1_synth.sdc $(CLOCK_ECO_BASE)/5_route.sdc $(CLOCK_ECO_RESULTS)/
+	ECO_IN=$(CLOCK_ECO_IN) ECO_OUT=$(CLOCK_ECO_WORK)/placed.odb ECO_WORK=$(CLOCK_ECO_WORK) \
+	  $(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/clock_eco.tcl RUN_LOG_NAME_STEM=5_eco_place
+	status=1; \
+	for round in 1 2 3 4 5; do \
+	  ECO_WORK=$(CLOCK_ECO_WORK) ECO_THREADS=$(ECO_THREADS) \
+	    openroad -python -no_init -no_splash -exit eco/hold_route.py 2>&1 \
+	    | tee $(CLOCK_ECO_LOGS)/5_eco_hold_route_$$round.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	test $$status -eq 0
+	python3 eco/def_wires.py $(CLOCK_ECO_WORK)/routed.def $(CLOCK_ECO_WORK)/routed_nets.txt $(CLOCK_ECO_WORK)/wires.tcl
+	ECO_IN=$(CLOCK_ECO_WORK)/placed.odb ECO_OUT=$(CLOCK_ECO_RESULTS)/5_route.odb ECO_WORK=$(CLOCK_ECO_WORK) \
+	  ECO_REPORTS=$(CLOCK_ECO_REPORTS) \
+	  $(CLOCK_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/splice_eco.tcl RUN_LOG_NAME_STEM=5_eco_splice
+	test -s $(CLOCK_ECO_RESULTS)/5_route.odb
+	$(MAKE) clock-eco-finish
+
+clock-eco-finish:
+	$(CLOCK_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views of the ECO database, and their committed timing models
+clock-eco-handoff:
+	$(MAKE) handoff FLOW_VARIANT=$(CLOCK_ECO_VARIANT)
+
+clock-eco-liberty:
+	$(MAKE) handoff-liberty FLOW_VARIANT=$(CLOCK_ECO_VARIANT) LIBERTY_DIR=liberty
+
+# ----------------------------------------------------------------------------
 # Pin list
 # ----------------------------------------------------------------------------
 
@@ -301,8 +378,11 @@ handoff-compare:
 	  COMPARE_SRAM_LIB=$(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  sta -no_init -no_splash -exit scripts/handoff_compare.tcl
 
-# Committed copies of the models, taken only from extracted views
+# Committed copies of the models, taken only from extracted views. liberty/
+# holds those of the released database (release 1.4, the clock ECO), and
+# liberty/release_1_3/ those of the database that make final builds.
+LIBERTY_DIR ?= liberty/release_1_3
 handoff-liberty:
 	! grep -l 'parasitics from placement' $(HANDOFF_DIR)/hsdsch_harq_*.lib
-	mkdir -p liberty
-	cp $(HANDOFF_DIR)/hsdsch_harq_slow.lib $(HANDOFF_DIR)/hsdsch_harq_fast.lib $(HANDOFF_DIR)/hsdsch_harq_typ.lib liberty/
+	mkdir -p $(LIBERTY_DIR)
+	cp $(HANDOFF_DIR)/hsdsch_harq_slow.lib $(HANDOFF_DIR)/hsdsch_harq_fast.lib $(HANDOFF_DIR)/hsdsch_harq_typ.lib $(LIBERTY_DIR)/

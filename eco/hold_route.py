@@ -1,6 +1,6 @@
 # ============================================================================
 # hold_route.py
-# Scratch routing session of the saturation ECO
+# Scratch routing session of an ECO
 # ============================================================================
 
 # Reads the patched placement from its DEF (the sign-off command's notes on
@@ -115,7 +115,31 @@ def wire_shapes(wire):
             else:
                 layer = shape.getTechLayer()
                 shapes.append(({layer.getName()}, box, None, 0, 0, layer))
-    return shapes
+    return shapes + wire_patches(wire)
+
+
+def wire_patches(wire):
+    """The wire's RECT patches, in the form of wire_shapes. The path
+    iterator leaves them out, and a held net without its patches lets the
+    router draw another net over them (run r27: a met1 patch at a flop's D
+    pin shorted by the rerouted clk_intake)."""
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(index + offset) for offset in range(4))
+            layer = decoder.getLayer()
+            box = (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+            patches.append(({layer.getName()}, box, None, 0, 0, layer))
+    return patches
 
 
 cell_boxes = []

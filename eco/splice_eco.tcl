@@ -3,8 +3,9 @@
 # Wires of the changed nets into the patched database, fill, database
 # ============================================================================
 
-# ECO_IN is the patched, placed database of eco/saturation_eco.tcl, whose
-# changed nets have no wires. ECO_WORK/routed_nets.txt lists the nets that
+# ECO_IN is the patched, placed database of the ECO's placement script
+# (eco/saturation_eco.tcl, eco/clock_eco.tcl), whose changed nets have no
+# wires. ECO_WORK/routed_nets.txt lists the nets that
 # eco/hold_route.py routed: the changed nets and the released nets that it
 # rerouted because they blocked them. Their wires here are removed, and
 # ECO_WORK/wires.tcl (made by eco/def_wires.py from the scratch session's
@@ -131,8 +132,8 @@ utl::report "eco: $::splice::count routed nets spliced"
 # Antennas of the routed nets
 # ----------------------------------------------------------------------------
 
-# The routed nets are short and local to the combine unit; a diode would
-# need another routing round, so a violation stops the stage instead
+# The routed nets are short and local to the patch; a diode would need
+# another routing round, so a violation stops the stage instead
 set antenna_nets 0
 foreach name $routed {
   incr antenna_nets [check_antennas -net $name]

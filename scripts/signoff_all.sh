@@ -8,6 +8,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 variant=${FLOW_VARIANT:-base}
+eco_variant=clock_eco
 flow_root=build/flow/results/sky130hd/hsdsch_harq
 log_dir=build/signoff_all
 mkdir -p "$log_dir"
@@ -38,24 +39,36 @@ step() {
 # Layouts
 # ----------------------------------------------------------------------------
 
-step flow make final FLOW_VARIANT="$variant"
+# Release 1.3 as built by the flow, then the release 1.4 ECO on its routed
+# database
+step flow      make final FLOW_VARIANT="$variant"
+step clock-eco make clock-eco FLOW_VARIANT="$variant"
 
-# Hand-off views, which the sign-off run compares with its committed timing
-# models ([[rebuilt]]). make handoff stamps its views with the flow's last
-# stamp and the hand-off scripts, and an unchanged rebuild is skipped.
-results=$flow_root/$variant
-handoff_dir=build/handoff/$variant
-stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
-if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$stamp" ] \
-   && [ -s "$results/6_final.odb" ]; then
-  echo "=== handoff: views of $results are current (stamp $stamp)"
-else
-  step handoff make handoff FLOW_VARIANT="$variant"
-fi
+# Hand-off views of each database, which each sign-off run compares with its
+# committed timing models ([[rebuilt]]). make handoff stamps its views with
+# the flow's last stamp and the hand-off scripts, and an unchanged rebuild is
+# skipped.
+handoff() {
+  local label=$1
+  local results=$2
+  local handoff_dir=$3
+  local stamp
+  stamp=$(cat "$results/.stamp_finish" scripts/handoff.sh scripts/handoff_views.tcl 2>/dev/null | sha256sum | cut -d' ' -f1)
+  if [ -s "$handoff_dir/.stamp_handoff" ] && [ "$(cat "$handoff_dir/.stamp_handoff")" = "$stamp" ] \
+     && [ -s "$results/6_final.odb" ]; then
+    echo "=== handoff-$label: views of $results are current (stamp $stamp)"
+  else
+    step "handoff-$label" make handoff FLOW_VARIANT="$(basename "$results")"
+  fi
+}
 
-# Supply feed points from the database. The file is written in place, and
-# the difference from the committed copy is shown for commit.
-if step power-sources make power-sources FLOW_VARIANT="$variant" POWER_ODB="$results/6_final.odb"; then
+handoff release-1.3 "$flow_root/$variant" "build/handoff/$variant"
+handoff release-1.4 "$flow_root/$eco_variant" "build/handoff/$eco_variant"
+
+# Supply feed points from the released database. The file is written in
+# place, and the difference from the committed copy is shown for commit.
+# The ECO keeps the grid, so the same points serve both.
+if step power-sources make power-sources FLOW_VARIANT="$variant" POWER_ODB="$flow_root/$variant/6_final.odb"; then
   git diff --stat -- signoff/hsdsch_harq.power.toml
   git diff --quiet -- signoff/hsdsch_harq.power.toml && echo "power sources equal the committed copy"
 fi
@@ -66,7 +79,9 @@ fi
 
 # Own checks beside the sign-off run, then the sign-off run and the clock
 # check on its parasitics. Only SIGNOFF PASS counts, so an open item fails
-# the step. SIGNOFF_ARGS gives the run's jobs and can add --record.
+# the step. SIGNOFF_ARGS gives the jobs of each run, and SIGNOFF_ECO_ARGS
+# can add --record to the ECO's run alone, because two runs that record at
+# once would both rewrite runs/signoff.csv.
 sign_off() {
   local label=$1
   local config=$2
@@ -103,18 +118,55 @@ sign_off() {
   cat "$log_dir/own-checks-$label.log"
 }
 
-# Starting utilization, held on the placed database
+# The starting utilization is held on the released placement, which the ECO
+# leaves as it is
 step utilization-check make check-floorplan CHECK_ODB="$flow_root/$variant/3_place.odb" CHECK_UTILIZATION=hold
 make -s utilization-report UTILIZATION_RESULTS="$flow_root/$variant" | tee "$log_dir/utilization.log"
 
-sign_off block signoff/hsdsch_harq.toml "$results" design.json "${SIGNOFF_ARGS:--j 4}"
+# Both databases are signed off side by side, each run with its own jobs
+(
+  passed=0
+  failed=0
+  failures=()
+  sign_off release-1.3 signoff/hsdsch_harq.toml     "$flow_root/$variant"     design.json \
+    "${SIGNOFF_ARGS:--j 4}"
+  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.3.count"
+) > "$log_dir/release-1.3.log" 2>&1 &
+release_13=$!
+(
+  passed=0
+  failed=0
+  failures=()
+  sign_off release-1.4 signoff/hsdsch_harq_clock_eco.toml "$flow_root/$eco_variant" design.json \
+    "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 4}}"
+  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.4.count"
+) > "$log_dir/release-1.4.log" 2>&1 &
+release_14=$!
+wait "$release_13" "$release_14"
+cat "$log_dir/release-1.3.log" "$log_dir/release-1.4.log"
+
+for label in release-1.3 release-1.4; do
+  if [ -s "$log_dir/$label.count" ]; then
+    read -r add_passed add_failed add_failures < "$log_dir/$label.count"
+    passed=$((passed + add_passed))
+    failed=$((failed + add_failed))
+    [ -z "$add_failures" ] || failures+=("$add_failures")
+  else
+    failed=$((failed + 1))
+    failures+=("$label gave no count")
+  fi
+done
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
 echo "=== summary"
-for name in utilization-check xcheck-block scan-shift-block floorplan-check-block signoff-block sram-slew-block clock-check-block; do
+for name in utilization-check \
+            xcheck-release-1.3 scan-shift-release-1.3 floorplan-check-release-1.3 signoff-release-1.3 \
+            sram-slew-release-1.3 clock-check-release-1.3 \
+            xcheck-release-1.4 scan-shift-release-1.4 floorplan-check-release-1.4 signoff-release-1.4 \
+            sram-slew-release-1.4 clock-check-release-1.4; do
   line=$(grep -E '^(XCHECK|SCAN SHIFT|CLOCK CHECK|SRAM SLEW CHECK|FLOORPLAN CHECK|SIGNOFF) ' "$log_dir/$name.log" 2>/dev/null | tail -1)
   printf '%-30s %s\n' "$name" "${line:-no verdict line, see $log_dir/$name.log}"
 done
