@@ -124,23 +124,24 @@ step utilization-check make check-floorplan CHECK_ODB="$flow_root/$variant/3_pla
 make -s utilization-report UTILIZATION_RESULTS="$flow_root/$variant" | tee "$log_dir/utilization.log"
 
 # Both databases are signed off side by side, each run with its own jobs
-(
-  passed=0
-  failed=0
-  failures=()
-  sign_off release-1.3 signoff/hsdsch_harq.toml     "$flow_root/$variant"     design.json \
-    "${SIGNOFF_ARGS:--j 4}"
-  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.3.count"
-) > "$log_dir/release-1.3.log" 2>&1 &
+# and its own counts, which the summary adds up
+sign_off_counted() {
+  local label=$1
+  shift
+  (
+    passed=0
+    failed=0
+    failures=()
+    sign_off "$label" "$@"
+    echo "$passed $failed ${failures[*]}" > "$log_dir/$label.count"
+  ) > "$log_dir/$label.log" 2>&1
+}
+
+sign_off_counted release-1.3 signoff/hsdsch_harq.toml "$flow_root/$variant" design.json \
+  "${SIGNOFF_ARGS:--j 4}" &
 release_13=$!
-(
-  passed=0
-  failed=0
-  failures=()
-  sign_off release-1.4 signoff/hsdsch_harq_clock_eco.toml "$flow_root/$eco_variant" design.json \
-    "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 4}}"
-  echo "$passed $failed ${failures[*]}" > "$log_dir/release-1.4.count"
-) > "$log_dir/release-1.4.log" 2>&1 &
+sign_off_counted release-1.4 signoff/hsdsch_harq_clock_eco.toml "$flow_root/$eco_variant" design.json \
+  "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 4}}" &
 release_14=$!
 wait "$release_13" "$release_14"
 cat "$log_dir/release-1.3.log" "$log_dir/release-1.4.log"
