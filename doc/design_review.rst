@@ -13,7 +13,8 @@ architecture. Rows F-1 and F-2 were found while the design was built. Rows
 DR-14 to DR-17 come from a review of the clk_core budget and the floorplan
 after run r09, worked stage by stage from the ss and tt Liberty, and they
 replace the budget of DR-8. Rows DR-47 to DR-50 were found on release 1.2
-and are mended in the RTL, constraints and flow of release 1.3.
+and are mended in the RTL, constraints and flow of release 1.3. Row DR-51
+was found on release 1.3 and is mended by the ECO of release 1.4.
 
 The named bench runs pass on the RTL, and the scan shift simulation and the
 four-state reset simulation pass on the placed netlist and the RTL. The
@@ -725,5 +726,16 @@ sign-off and DR-46 from run r15's global routing.
        design-wide limit of 1.0 ns.
      - Moderate
      - Each of the 220 pins is driven by a buf_4 placed at the pin, and the
-       flow's SRAM view holds them to 0.15 ns at ss.
-     - make sram-slew in make signoff
+       flow's SRAM view holds them to 0.15 ns at ss. The kit's 0.04 ns is
+       listed as missed, because the fastest sky130hd stage gives 0.042 to
+       0.047 ns at these pins with their routed wire.
+     - make sram-slew in make signoff; make sram-pin-drive
+   * - DR-51
+     - The regional delay stages are sized from placement parasitics. On
+       the extracted layout of release 1.3 the intake and readout regions
+       ended 0.13 ns after the combine region they were padded to, and the
+       insertion at ss rose to 4.931 ns against the 4.903 ns listed.
+     - Minor
+     - The three stages of those regions are resized from clkbuf_4 to
+       buf_8 on the routed database, which gives 4.861 ns.
+     - make clock-check in make signoff

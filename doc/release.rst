@@ -791,7 +791,7 @@ Own checks                  xcheck PASS; scan shift PASS (8 chains, longest
                             (0.115 ns); clock check 10 of 11, insertion at ss
                             4.931 ns against 3.5 ns
 Hand-off views              trunk spread 0.195 ns at ss and 0.061 ns at ff;
-                            timing models committed in ``liberty/``
+                            timing models committed in ``liberty/release_1_3/``
 ==========================  ====================================================
 
 The call ended with "signoff-all: 8 passed, 1 failed", the failure being
@@ -818,3 +818,130 @@ list. The first-triple figure meets its limit with no margin in regions of
 800 to about 1,300 soft bits, and the SRAM address and mask pins lie above
 the slew that the kit characterizes (integration notes, section 9). The
 handshake assertions run in RTL simulation only.
+
+=============
+4 Release 1.4
+=============
+
+Release 1.4 lowers the clk_core insertion at ss of release 1.3 below the
+4.903 ns of release 1.1, by an ECO on release 1.3's routed database. The
+RTL, constraints and flow scripts of release 1.3 stay as they are, and
+``make final`` still builds its database. The ECO is a script on that
+database (``make clock-eco``) with a sign-off configuration of its own,
+``signoff/hsdsch_harq_clock_eco.toml``, which holds the same limits and
+a [frozen] table against release 1.3. The SRAM address and mask pins stay
+as built, and the kit's slew limit on them is listed as missed with its
+cause (section 4.3).
+
+4.1 Clock Stage Resize
+----------------------
+
+The clock check of release 1.3 on its sign-off extraction read 4.931 ns
+at ss at an intake SRAM clock pin, with the readout region's latest flop
+at 4.925 ns, while the combine region, to which the other regions were
+padded when the tree was built, ended at 4.793 ns. The regional delay
+stages of the intake (two) and readout (one) regions had been sized from
+placement estimates. Trials on release 1.3's database with its sign-off
+SPEF, one corner per session, compared removing a stage with resizing it
+(record ``r27_release_1_4.rst``). Removing a whole stage from both regions
+moved the mean register arrival, to which the port budgets are tied, and
+left 0.025 ns of shift-mode port hold at ff. A buf_8 in place of each
+clkbuf_4 stage kept every net and sink and took 0.11 ns off the intake
+region and 0.06 ns off the readout region.
+
+``make clock-eco`` resizes the three stages, legalizes them with every
+other cell locked, routes the five nets on their pins in a scratch session
+that holds every other wire as fixed (``eco/hold_route.py``), and splices
+the wires into the database. Six released nets were rerouted with them,
+three that crossed a resized stage on li1 or met1 and three that blocked a
+changed net, and eleven antenna diodes were added on one rerouted net. The
+first trial of the ECO shorted the rerouted clk_intake to a met1 patch of
+a held net, because the scratch session did not hold the nets' RECT
+patches. The session now holds them, and the rerouted ECO passes routing
+and LVS.
+
+4.2 Clock Figures
+-----------------
+
+The clock check of ``make signoff`` on each release's sign-off extraction
+is listed below.
+
+================================  ==============  ==============
+Figure                            Release 1.3     Release 1.4
+================================  ==============  ==============
+Insertion at ss / ff              4.931 / 1.778   4.861 / 1.757
+Skew at ss / ff                   0.523 / 0.174   0.454 / 0.153
+Trunk spread at ss / ff           0.195 / 0.062   0.194 / 0.062
+Latest sink at ss, by region      intake 4.931,   readout 4.861,
+                                  readout 4.925   output 4.855
+Clock-pin slew at tt (ps)         126             126
+Gating coverage                   99.4%           99.4%
+================================  ==============  ==============
+
+The insertion at ss stays above the 3.5 ns of the specification and stays
+on the pending list, now with release 1.4's figure.
+
+4.3 SRAM Address and Mask Pins
+------------------------------
+
+Release 1.3 gave the reason for holding these pins to 0.15 ns as a kit
+limit below any sky130hd driver at ss. ``make sram-pin-drive`` measures
+what the drivers reach. The kit's 0.04 ns is measured from 10% to 90% of
+the swing, 0.030 ns in the cells' 20% to 80%. The fastest stage, a
+clkinv_16 driven by a buf_16 beside it, gives 0.039 ns at a pin with no
+wire and 0.042 to 0.047 ns with the 2.2 to 6.6 fF of wire that the routed
+nets of these pins carry, so the limit is not met by any sky130hd driver
+there. The pins stay as built, each driven by a buf_4 placed at the pin at
+0.115 ns at worst, and the kit's limit is listed as missed in the pending
+list, the README and the integration notes, section 9. The sign-off
+configurations give this reason for the waiver of the kit's limit.
+
+4.4 Sign-off
+------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 6" SIGNOFF_ECO_ARGS="-j 6
+--record"`` at ``befc801`` took 43 minutes on the databases of run r27
+(``make final`` and ``make clock-eco`` were current, and the hand-off
+views of both databases had been written). Its results are listed below
+(record ``r27_release_1_4.rst``).
+
+==========================  ====================================================
+Item                        Result
+==========================  ====================================================
+Release 1.3 sign-off run    SIGNOFF PASS hsdsch_harq: 31 passed; not applicable:
+                            frozen, levels, faults; figures equal run r26's
+Release 1.4 sign-off run    stopped by the kernel's out-of-memory killer after
+                            24 of its checks had passed (among them bench,
+                            gatesim, equiv, frozen, slack and electrical), with
+                            the two runs side by side at six jobs each; no
+                            verdict
+Own checks, both            xcheck PASS, scan shift PASS (8 chains, longest
+                            1,277 flops), floorplan PASSED, SRAM slew PASS
+                            (0.115 ns); starting utilization 44.699% held
+Clock check, release 1.3    10 of 11, insertion at ss 4.931 ns
+Clock check, release 1.4    10 of 11, insertion at ss 4.861 ns
+==========================  ====================================================
+
+The call ended with "signoff-all: 13 passed, 3 failed", the two clock
+checks and the release 1.4 sign-off run. The release run of release 1.4,
+``signoff run signoff/hsdsch_harq_clock_eco.toml -D variant=clock_eco
+--release -j 8`` at ``527da48``, then ran alone on the same database:
+
+::
+
+   SIGNOFF FAIL hsdsch_harq_clock_eco (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+Every check of the design passed, DRC and LVS among them. The record check
+failed because runs/signoff.csv had no row for the ECO configuration, whose
+run with ``--record`` inside ``make signoff`` had been stopped. A run with
+``--record`` on the same database was started afterwards and was stopped
+before it ended, so release 1.4 has no SIGNOFF PASS yet; that run and a
+new release run are the next work.
+
+4.5 Open Items
+--------------
+
+The open items of release 1.4 are the clk_core insertion at ss (4.861 ns
+against 3.5 ns), the SRAM address and mask pin slew (0.115 ns against the
+kit's 0.04 ns) and the acceptance of the notch pins, all on the pending
+list. The weaknesses of release 1.3 (section 3.4) stand.

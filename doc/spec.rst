@@ -787,7 +787,10 @@ ss, in the steps below.
 #. A region whose sinks still arrive early gets delay cells
    (``clkdlybuf4s50_2``, about 1.5 ns) or ``clkbuf_4`` stages (about 0.2 ns)
    at its gate output, until the midpoint of its insertion range lies within
-   0.1 ns of the latest region's.
+   0.1 ns of the latest region's. In release 1.4 the three stages of the
+   intake and readout regions are buf_8, resized on the routed database
+   because these regions ended last on the extracted layout (release
+   notes, section 4).
 #. With scan_clk as the clock, the scan input of u_mux_dmd and of u_mux_hclk
    gets delay cells, up to twelve, until the mean arrival of its tree lies
    within 0.1 ns of the mean clk_core arrival.

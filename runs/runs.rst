@@ -51,6 +51,7 @@ r23    ECO, signoff        n/a       n/a       n/a     n/a        n/a    27 cell
 r24    ECO, signoff        +1.164    0         +0.064  n/a        0      35 cells ECO      taps buffered; release 1.2 SIGNOFF PASS
 r25    make signoff        +1.164    0         +0.064  0          0      46.044% final     release 1.2 rebuilt from a clean clone
 r26    routed, signoff     +1.158    0         +0.099  0          0      46.050% final     release 1.3 from the RTL; SIGNOFF PASS
+r27    ECO, signoff        +1.206    0         +0.086  n/a        0      3 cells resized   clock stages resized; insertion 4.861 ns
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -110,3 +111,7 @@ Row r26 is the first layout of release 1.3, ``make final`` at ``981ddba``
 from an empty build folder and ``make signoff`` at ``1ab2cf6`` (setup
 func ss, the worst hold at ff over both modes; record
 ``r26_release_1_3.rst``).
+Row r27 is release 1.4, ``make clock-eco`` on the database that ``make
+final`` rebuilt at ``d57cda4`` (equal to run r26's), and its release run
+(setup func ss, the worst hold at ff over both modes; record
+``r27_release_1_4.rst``).

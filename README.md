@@ -10,9 +10,9 @@ built in sky130hd at 75 MHz as one flat block with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, on an L-shaped outline around the
 turbo decoder's notch.
 
-<img src="runs/layout_final.png" width="320" alt="Routed layout of run r26">
+<img src="runs/layout_final.png" width="320" alt="Routed layout of release 1.4">
 
-Routed block of run r26, release 1.3 (met1 to met5, drawn by
+Routed block of release 1.4, run r27 (met1 to met5, drawn by
 `scripts/gds_picture.py`). The notch at the north east is left empty. The
 TTI-buffer macros stand on the west edge, the IR banks on the arm's north
 edge and on the band's south and east edges, and the logic fills one area
@@ -20,36 +20,33 @@ between them.
 
 ## Status
 
-Release 1.3 is commit `8adda2a`, the layout of run r26, built by the flow
-from the RTL. The
-RTL carries release 1.2's symmetric saturation and mends four faults of
-release 1.2: the drain at LANES 4 to 6, the first triple in regions of 800
-soft bits and below, the core-register handshake under a reset of one
-side, and the input slew of the SRAM address and mask pins (design review
-rows DR-47 to DR-50). Each mend has a bench run or check that fails before
-it and passes after it (release notes, section 3.2). Its release run of the
-sign-off command gives SIGNOFF PASS (31 passed), and `make signoff` on run
-r26 gives SIGNOFF PASS (30 passed) and passes every own check except the
-clock check, which misses the clk_core insertion at ss as releases 1.1 and
-1.2 did, so the block is not signed off. The release notes give the runs,
-verdicts and causes in full.
+Release 1.4 is commit `527da48`, a clock ECO (run r27) on the routed
+database of release 1.3, which `make final` builds from the RTL as run
+r26 did. The ECO resizes the three regional delay stages of the intake and
+readout regions from clkbuf_4 to buf_8, which brings clk_core insertion at
+ss from 4.931 ns (release 1.3) to 4.861 ns, below the 4.903 ns of release
+1.1. The insertion still misses the 3.5 ns of the specification. The SRAM
+address and mask pins stay as built, and the kit's 0.04 ns slew limit on
+them is listed as missed: no sky130hd driver reaches it once the pin has
+wire (integration notes, section 9). Its release run of the sign-off command passes 31 checks and fails only the record check, because no run with `--record` of the ECO configuration has ended; `make signoff` gives SIGNOFF PASS for release 1.3 and passes every own check of both releases but the clock check. The block is not signed off: release 1.4 has no SIGNOFF PASS yet, and two targets are missed. The release notes,
+section 4, give the runs, verdicts and causes.
 
-Release 1.2 was an ECO on release 1.1's routed database. Its patches,
-scripts, timing models and sign-off configuration stay in `eco/`, and they
-run at commit `3a9b980` (`make eco`, and `make signoff` on both releases).
-Run r25 ran that `make signoff` in a fresh clone: 4 h 02 min, release 1.1
-SIGNOFF PASS; its release 1.2 sign-off run was stopped by the machine's
-out-of-memory killer, and the same command run again on the same
-databases gave SIGNOFF PASS (30 passed) in 40 minutes (release notes,
-section 2.5).
+The RTL, constraints and flow scripts of release 1.3 stay as they are
+(commit `981ddba`, with a comment of the SDC changed at `d57cda4`), and
+the ECO is a script on their database (`make clock-eco`) with its own
+sign-off configuration, `signoff/hsdsch_harq_clock_eco.toml`. `make
+signoff` rebuilds release 1.3, applies the ECO, and signs off both.
+Release 1.2 was an ECO on release 1.1's database, and its patches, scripts,
+timing models and sign-off configuration stay in `eco/` and run at commit
+`3a9b980` (release notes, section 2.5).
 
-This README's figures come from commits `981ddba` to the one that carries
-it, unless a row names another; each row names its run.
+This README's figures come from run r27 at commits `a122229` to the one
+that carries it, unless a row names another run; each row names its run.
 
 ## Targets and Results
 
 The targets of the specification are listed below with the figures of
-release 1.3 and the run and commit that measured each.
+release 1.4 and the run and commit that measured each.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -58,40 +55,44 @@ release 1.3 and the run and commit that measured each.
 | Drain at four, five and six lanes | 1,950, 1,580, 1,333 cycles | 1,870, 1,505, 1,269 at most | `make bench-lanes LANES=4, 5, 6`, `981ddba` | met on RTL |
 | First triple after the first TTI-buffer read | 12 cycles | 12, the largest over the bench runs (run small_regions, regions of 800 soft bits); 8 on the workload | bench, `981ddba` | met on RTL |
 | Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 85% / 70% | 12 of 12; 98.17% lines, 97.45% branches; 29 of 30 / 17 of 20 | sign-off function checks, `981ddba` | met |
-| Cells after synthesis | planned about 67,000, ceiling 70,000 | 66,404 | sign-off record, r26 | within ceiling |
-| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` in `make signoff`, r26 | met |
-| Starting utilization over the L, at placement | 45% (44.5 to 45.5%) | 44.699%; 46.050% on the final database, reported | `make check-floorplan` on `3_place` in `make signoff`, r26 | met |
+| Cells after synthesis | planned about 67,000, ceiling 70,000 | 66,404 | sign-off record, r26 and r27 | within ceiling |
+| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` in `make signoff`, r27 | met |
+| Starting utilization over the L, at placement | 45% (44.5 to 45.5%) | 44.699%; 46.050% on the final database, reported | `make check-floorplan` on `3_place` in `make signoff`, r27 | met |
 | Flop box of each gated region (plan about 1 mm, reported) | no verdict | at placement: intake 0.52 x 1.56, readout 1.48 x 1.78, combine 1.72 x 2.13, output 0.33 x 0.79 mm | `make check-floorplan` on `3_place`, r26 | reported |
-| clk_core insertion at ss / ff | 3.5 ns | 4.931 / 1.778 ns (sign-off SPEF); 5.258 ns with placement parasitics | `make clock-check` in `make signoff`, r26; tree hook on r26 | missed at ss |
-| clk_core skew at ss / ff | 0.6 ns | 0.523 / 0.174 ns (sign-off SPEF) | `make clock-check` in `make signoff`, r26 | met |
-| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.195 / 0.062 ns | `make clock-check` in `make signoff`, r26 | met |
-| Clock-pin slew at tt | 150 ps | 126 ps over 7,683 sinks | `make clock-check` in `make signoff`, r26 | met |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,663 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r26 | met |
-| Gate enables, setup / hold at ss | no violation, no exception | worst +7.674 / +3.879 ns | `make clock-check` in `make signoff`, r26 | met |
-| Setup and recovery, every mode and corner | no violation | func +1.158 / +3.984 / +4.833 ns at ss / tt / ff; shift +20.449 ns or more | `make signoff`, r26, `1ab2cf6` | met |
-| Hold and removal, func, ss / tt / ff | no violation | hold +0.638 / +0.329 / +0.169 ns | `make signoff`, r26, `1ab2cf6` | met |
-| Hold, shift, ss / tt / ff | no violation | +0.541 / +0.240 / +0.099 ns | `make signoff`, r26, `1ab2cf6` | met |
-| Slew and capacitance | 1 ns; pin limits | no pin over; worst slew 0.115 ns at ss | `make signoff`, r26, `1ab2cf6` | met |
-| SRAM address and mask pins, slew at ss | 0.15 ns, held by the flow; the kit characterizes 0.04 ns | 0.115 ns at worst over 220 pins, each driven by a buf_4 at the pin; above the characterized range | `make sram-slew` in `make signoff`, r26 | met; outside the kit's range |
-| Antennas | none | none | `make signoff`, r26, `1ab2cf6` | met |
-| Routing rules | no violation | none | `make signoff`, r26, `1ab2cf6` | met |
-| DRC and LVS | no violation; match | no violation; 10 of 10 | `make signoff`, r26, `1ab2cf6` | met |
-| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.31 mW on the workload | `make signoff`, r26, `1ab2cf6` | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 31 passed; not applicable: frozen, levels, faults (30 passed with `--record` in `make signoff`) | `signoff run --release`, r26, `8adda2a` | met |
-| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r26 | met |
-| Scan shift through every chain | every chain shifts | 8 chains, longest 1,277 flops | `make scan-shift` in `make signoff`, r26 | met |
+| clk_core insertion at ss / ff | 3.5 ns | 4.861 / 1.757 ns (sign-off SPEF); release 1.3 4.931 ns, release 1.1 4.903 ns | `make clock-check` in `make signoff`, r27 | missed at ss |
+| clk_core skew at ss / ff | 0.6 ns | 0.454 / 0.153 ns (sign-off SPEF) | `make clock-check` in `make signoff`, r27 | met |
+| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.194 / 0.062 ns | `make clock-check` in `make signoff`, r27 | met |
+| Clock-pin slew at tt | 150 ps | 126 ps over 7,683 sinks | `make clock-check` in `make signoff`, r27 | met |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,663 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r27 | met |
+| Gate enables, setup / hold at ss | no violation, no exception | worst +7.674 / +3.878 ns | `make clock-check` in `make signoff`, r27 | met |
+| Setup and recovery, every mode and corner | no violation | func +1.206 / +4.009 / +4.833 ns at ss / tt / ff; shift +20.449 ns or more | release run, r27, `527da48` | met |
+| Hold and removal, func, ss / tt / ff | no violation | hold +0.689 / +0.350 / +0.182 ns | release run, r27, `527da48` | met |
+| Hold, shift, ss / tt / ff | no violation | +0.501 / +0.219 / +0.086 ns | release run, r27, `527da48` | met |
+| Slew and capacitance | 1 ns; pin limits but the SRAM address and mask pins (row below) | no pin over | release run, r27, `527da48` | met |
+| SRAM address and mask pins, slew at ss | 0.04 ns (kit, 10% to 90%) | 0.115 ns at worst over 220 pins, each driven by a buf_4 at the pin; the flow's own 0.15 ns is met | `make sram-slew` in `make signoff`, r27; `make sram-pin-drive` | missed |
+| Antennas | none | none | release run, r27, `527da48` | met |
+| Routing rules | no violation | none | release run, r27, `527da48` | met |
+| DRC and LVS | no violation; match | no violation; 10 of 10 | release run, r27, `527da48` | met |
+| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.32 mW on the workload | release run, r27, `527da48` | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 31 passed; failed: record (no recorded row for the ECO configuration) | `signoff run --release`, r27, `527da48` | open |
+| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r27 | met |
+| Scan shift through every chain | every chain shifts | 8 chains, longest 1,277 flops | `make scan-shift` in `make signoff`, r27 | met |
 | Notch pins accepted by the turbo decoder's owner | accepted | not accepted | integration notes, pin list | open |
 
 ## Open Items and Known Weaknesses
 
-* clk_core insertion at ss is 4.931 ns against 3.5 ns on run r26 (4.903 ns
-  on run r16). Each level of a region's tree spans its region, and the
-  regions that own SRAMs span 1.5 to 3 mm. Trials in runs r17 and r19
-  gained at most 0.168 ns.
+* clk_core insertion at ss is 4.861 ns against 3.5 ns on release 1.4 (run
+  r27). Each level of a region's tree spans its region, and the regions
+  that own SRAMs span 1.5 to 3 mm. Trials in runs r17 and r19 gained at
+  most 0.168 ns, and the ECO of release 1.4 0.070 ns.
 * The notch pins wait for acceptance by the turbo decoder's owner.
-* The SRAM address and mask pins are held to 0.15 ns, above the 0.04 ns to
-  which the kit characterizes them, so their setup and hold come from the
-  edge of the kit's tables. No sky130hd cell reaches 0.04 ns at ss.
+* The SRAM address and mask pins miss the kit's 0.04 ns (0.115 ns at
+  worst). The kit's figure is measured from 10% to 90% of the swing, and
+  the fastest sky130hd stage, a clkinv_16 after a buf_16, gives 0.042 to
+  0.047 ns at these pins with their routed wire, so no driver was built
+  for it. Each pin is driven by a buf_4 placed at the pin and held to
+  0.15 ns, and the setup and hold of these pins come from the edge of the
+  kit's tables.
 * The first-triple figure reaches the limit of 12 cycles in regions of 800
   to about 1,300 soft bits (specification, section 13.2), with no margin.
 * The handshake assertions run in RTL simulation only, and the reset's
@@ -102,11 +103,15 @@ release 1.3 and the run and commit that measured each.
 * No repair runs after detailed routing, because the router cannot read
   back some of its own wires in a new session (DRT-1010). Every fix is made
   at global routing with margins.
-* `make signoff` of release 1.3 has run on run r26's databases, built by
-  `make final` from an empty build folder, but not as one call from a
-  clean checkout.
+* In `make signoff` of run r27 the release 1.4 sign-off run was stopped
+  by the machine's out-of-memory killer beside the release 1.3 run; its
+  release run then ran alone on the same database (release notes,
+  section 4.4). `make signoff` ran on databases built in this checkout,
+  not as one call from a clean checkout.
+* `make final` reruns the final report and the GDS merge of the released
+  database on every call, although its inputs are unchanged.
 
-The release notes, sections 1.5 and 3, list the other known weaknesses.
+The release notes, sections 1.5, 3 and 4, list the other known weaknesses.
 
 ## Build, Test and Sign-off
 
@@ -120,14 +125,16 @@ its SRAM macros in `$PDK_ROOT`. The main commands are listed below.
 |---|---|
 | `make` | synthesis, floorplan and placement |
 | `make final` | clock trunk and trees, global routing with the last repair, one detailed route with antenna rounds, and the final database with its GDS |
-| `make signoff` | rebuilds the block to GDS, builds its hand-off views, runs the whole `signoff run` and the own checks, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
-| `make handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built |
+| `make signoff` | rebuilds release 1.3 to GDS, applies the release 1.4 ECO, builds the hand-off views of both, runs the whole `signoff run` and the own checks on both, and fails unless all pass (`NUM_CORES` 12 by default; results repeat only at one thread count) |
+| `make clock-eco` | the release 1.4 ECO on the database of `make final`, with its finishing steps and GDS, in the flow variant `clock_eco` |
+| `make handoff`, `make clock-eco-handoff` | abstract LEF, a Liberty model per corner, SPEF, netlist, constraints and the trunk as built, of release 1.3 and of release 1.4 |
 | `make bench` | the twelve bench runs on the RTL |
 | `make bench-lanes LANES=N` | the bench runs on a copy of the RTL with LANES set to N (3 to 6) |
 | `make model-check`, `make cases-check` | the reference model's self-check; the generated cases against `tests/cases` |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets, with the starting utilization |
 | `make utilization-report` | utilization over the L after floorplan, placement, tree, global routing and finishing, without a verdict |
 | `make xcheck`, `make scan-shift`, `make clock-check`, `make sram-slew` | four-state reset simulation, scan shift through every chain, the clock targets on a tree database, and the slew at the SRAM address and mask pins |
+| `make sram-pin-drive` | the slew that sky130hd driver chains reach at an SRAM address pin at ss |
 | `make early` | `signoff run --early` on the placed database |
 | `bash .ci/run` | the test command: model, cases, bench, coverage and mutants, global placement and the early checks, as CI runs them |
 
