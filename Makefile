@@ -214,7 +214,7 @@ clock-check:
 SRAM_ODB  ?= $(RESULTS)/6_final.odb
 SRAM_SPEF ?=
 
-# Slew at an SRAM address pin from the fastest sky130hd drivers at ss,
+# Slew at an SRAM address pin from chains of sky130hd drivers at ss,
 # against the kit's 0.04 ns (integration notes, section 9)
 .PHONY: sram-pin-drive
 sram-pin-drive:

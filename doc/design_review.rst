@@ -727,8 +727,9 @@ sign-off and DR-46 from run r15's global routing.
      - Moderate
      - Each of the 220 pins is driven by a buf_4 placed at the pin, and the
        flow's SRAM view holds them to 0.15 ns at ss. The kit's 0.04 ns is
-       listed as missed, because the fastest sky130hd stage gives 0.042 to
-       0.047 ns at these pins with their routed wire.
+       listed as missed: it needs a chain of two size-16 inverters at each
+       pin, which meets it only where the routed wire stays below about
+       4 fF, and was not built.
      - make sram-slew in make signoff; make sram-pin-drive
    * - DR-51
      - The regional delay stages are sized from placement parasitics. On

@@ -886,15 +886,16 @@ on the pending list, now with release 1.4's figure.
 
 Release 1.3 gave the reason for holding these pins to 0.15 ns as a kit
 limit below any sky130hd driver at ss. ``make sram-pin-drive`` measures
-what the drivers reach. The kit's 0.04 ns is measured from 10% to 90% of
-the swing, 0.030 ns in the cells' 20% to 80%. The fastest stage, a
-clkinv_16 driven by a buf_16 beside it, gives 0.039 ns at a pin with no
-wire and 0.042 to 0.047 ns with the 2.2 to 6.6 fF of wire that the routed
-nets of these pins carry, so the limit is not met by any sky130hd driver
-there. The pins stay as built, each driven by a buf_4 placed at the pin at
-0.115 ns at worst, and the kit's limit is listed as missed in the pending
-list, the README and the integration notes, section 9. The sign-off
-configurations give this reason for the waiver of the kit's limit.
+what chains of sky130hd drivers reach. The kit's 0.04 ns is measured from
+10% to 90% of the swing, 0.030 ns in the cells' 20% to 80%. Each pin is
+driven by a buf_4 placed at the pin (0.115 ns at worst). At ss the kit's
+0.04 ns needs a chain of two size-16 inverters at each pin (0.035 ns at a
+bare pin, 0.038 to 0.042 ns with the 2.2 to 6.6 fF of routed wire), which
+meets it only where the wire stays below about 4 fF, and was not built.
+The pins stay as built, and the kit's limit is listed as missed in the
+pending list, the README and the integration notes, section 9. The
+sign-off configurations give this reason for the waiver of the kit's
+limit.
 
 4.4 Sign-off
 ------------

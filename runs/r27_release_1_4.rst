@@ -169,9 +169,11 @@ the driver's slew in the cells' 20% to 80%. The output, in ns::
    buf_16-clkinv_16            6.6   0.0352   0.0469
    buf_4                       6.6   0.0873   0.1164
 
-A clkinv_16 with a sharp input meets the 0.04 ns only at a bare pin. With
-the wire of the routed nets no chain meets it, so the pins stay as built
-and the kit's limit is listed as missed. Wire resistance is left out of
+Of these chains, a clkinv_16 after a buf_16 or a clkbuf_16 meets the
+0.04 ns, and only at a bare pin. With the wire of the routed nets none of them meets it, and
+the pins stay as built with the kit's limit listed as missed. These
+chains are not the fastest: run r28 measures chains of two clkinv_16,
+which meet the limit up to about 4 fF of wire. Wire resistance is left out of
 these figures.
 
 Not checked

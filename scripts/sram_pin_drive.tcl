@@ -1,6 +1,6 @@
 # ============================================================================
 # sram_pin_drive.tcl
-# Best slew at an SRAM address pin from sky130hd drivers
+# Slew at an SRAM address pin from chains of sky130hd drivers
 # ============================================================================
 
 # Each driver chain feeds one addr0 pin of the kit's SRAM at ss, with the
@@ -28,6 +28,9 @@ set chains {
   buf_16-inv_16       {buf_16 inv_16}
   buf_16-clkinv_16    {buf_16 clkinv_16}
   clkbuf_16-clkinv_16 {clkbuf_16 clkinv_16}
+  clkinv_16-clkinv_16 {clkinv_16 clkinv_16}
+  clkbuf_16-clkinv_16-clkinv_16 {clkbuf_16 clkinv_16 clkinv_16}
+  clkinv_16-clkinv_16-clkinv_16 {clkinv_16 clkinv_16 clkinv_16}
 }
 
 # ----------------------------------------------------------------------------
@@ -68,14 +71,14 @@ set_input_transition 0.300 [get_ports a*]
 # Slew at the pin
 # ----------------------------------------------------------------------------
 
-puts [format "%-22s %8s %8s %8s" chain "wire fF" "driver" "pin"]
-foreach wire {0.0 2.2 6.6} {
+puts [format "%-30s %8s %8s %8s" chain "wire fF" "driver" "pin"]
+foreach wire {0.0 2.2 4.0 6.6} {
   foreach entry $pins {
     lassign $entry label pin net
     set_load [expr {$wire / 1000.0}] [get_nets $net]
     set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
     set driver_slew [expr {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall])}]
     set pin_slew [expr {max([get_property [get_pins $pin] slew_max_rise], [get_property [get_pins $pin] slew_max_fall])}]
-    puts [format "%-22s %8.1f %8.4f %8.4f" $label $wire $driver_slew $pin_slew]
+    puts [format "%-30s %8.1f %8.4f %8.4f" $label $wire $driver_slew $pin_slew]
   }
 }

@@ -26,14 +26,15 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The kit's limit on these pins is 0.04 ns in the SRAM Liberty's 10% to 90%
-# measure, 0.030 ns in the cells' 20% to 80%. At ss the fastest sky130hd
-# stage, a clkinv_16 driven by a buf_16 beside it, gives 0.039 ns at a pin
-# with no wire and 0.042 to 0.047 ns with the 2.2 to 6.6 fF of wire that
-# these nets carry (scripts/sram_pin_drive.tcl), so the limit is listed as
-# missed.
+# measure, 0.030 ns in the cells' 20% to 80%. Each pin is driven by a buf_4
+# placed at the pin. At ss the limit needs a chain of two size-16 inverters
+# at each pin, which gives 0.035 ns at a pin with no wire and 0.038 to
+# 0.042 ns with the 2.2 to 6.6 fF of wire that these nets carry
+# (scripts/sram_pin_drive.tcl). It meets the limit only below about 4 fF of
+# wire and was not built, so the limit is listed as missed.
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the kit's 0.04 ns (10% to 90%) is not reached at ss by the fastest sky130hd stage, a clkinv_16 after a buf_16, once the pin has wire (0.042 to 0.047 ns), so the miss is listed; each pin is driven by a buf_4 placed at the pin, which the flow's SRAM view holds to 0.15 ns and make sram-slew checks on the routed block with the sign-off SPEF; the SDC cannot name a pin limit and holds them to the design-wide 1.0 ns, and their setup and hold come from the edge of the kit's tables"
+reason = "each pin is driven by a buf_4 placed at the pin (0.115 ns at worst at ss); the kit's 0.04 ns (10% to 90%) needs at ss a chain of two size-16 inverters at each pin (0.035 ns at a bare pin, 0.038 to 0.042 ns with the 2.2 to 6.6 fF of routed wire), which meets it only where the wire stays below about 4 fF and was not built, so the miss is listed; the flow's SRAM view holds the pins to 0.15 ns and make sram-slew checks on the routed block with the sign-off SPEF; the SDC cannot name a pin limit and holds them to the design-wide 1.0 ns, and their setup and hold come from the edge of the kit's tables"
 
 # ----------------------------------------------------------------------------
 # Project's own port budgets

@@ -27,8 +27,10 @@ readout regions from clkbuf_4 to buf_8, which brings clk_core insertion at
 ss from 4.931 ns (release 1.3) to 4.861 ns, below the 4.903 ns of release
 1.1. The insertion still misses the 3.5 ns of the specification. The SRAM
 address and mask pins stay as built, and the kit's 0.04 ns slew limit on
-them is listed as missed: no sky130hd driver reaches it once the pin has
-wire (integration notes, section 9). Its release run of the sign-off command passes 31 checks and fails only the record check, because no run with `--record` of the ECO configuration has ended; `make signoff` gives SIGNOFF PASS for release 1.3 and passes every own check of both releases but the clock check. The block is not signed off: release 1.4 has no SIGNOFF PASS yet, and two targets are missed. The release notes,
+them is listed as missed: each pin is driven by a buf_4 at the pin, and
+the chain of two size-16 inverters that 0.04 ns needs at ss meets it only
+where the pin's wire stays below about 4 fF, and was not built
+(integration notes, section 9). Its release run of the sign-off command passes 31 checks and fails only the record check, because no run with `--record` of the ECO configuration has ended; `make signoff` gives SIGNOFF PASS for release 1.3 and passes every own check of both releases but the clock check. The block is not signed off: release 1.4 has no SIGNOFF PASS yet, and two targets are missed. The release notes,
 section 4, give the runs, verdicts and causes.
 
 The RTL, constraints and flow scripts of release 1.3 stay as they are
@@ -86,13 +88,14 @@ release 1.4 and the run and commit that measured each.
   that own SRAMs span 1.5 to 3 mm. Trials in runs r17 and r19 gained at
   most 0.168 ns, and the ECO of release 1.4 0.070 ns.
 * The notch pins wait for acceptance by the turbo decoder's owner.
-* The SRAM address and mask pins miss the kit's 0.04 ns (0.115 ns at
-  worst). The kit's figure is measured from 10% to 90% of the swing, and
-  the fastest sky130hd stage, a clkinv_16 after a buf_16, gives 0.042 to
-  0.047 ns at these pins with their routed wire, so no driver was built
-  for it. Each pin is driven by a buf_4 placed at the pin and held to
-  0.15 ns, and the setup and hold of these pins come from the edge of the
-  kit's tables.
+* The SRAM address and mask pins miss the kit's 0.04 ns, which is
+  measured from 10% to 90% of the swing. Each pin is driven by a buf_4
+  placed at the pin (0.115 ns at worst) and held to 0.15 ns. At ss the
+  kit's 0.04 ns needs a chain of two size-16 inverters at each pin
+  (0.035 ns at a bare pin, 0.038 to 0.042 ns with the 2.2 to 6.6 fF of
+  routed wire), which meets it only where the wire stays below about
+  4 fF, and was not built. The setup and hold of these pins come from the
+  edge of the kit's tables.
 * The first-triple figure reaches the limit of 12 cycles in regions of 800
   to about 1,300 soft bits (specification, section 13.2), with no margin.
 * The handshake assertions run in RTL simulation only, and the reset's
