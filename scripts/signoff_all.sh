@@ -123,8 +123,10 @@ sign_off() {
 step utilization-check make check-floorplan CHECK_ODB="$flow_root/$variant/3_place.odb" CHECK_UTILIZATION=hold
 make -s utilization-report UTILIZATION_RESULTS="$flow_root/$variant" | tee "$log_dir/utilization.log"
 
-# Both databases are signed off side by side, each run with its own jobs
-# and its own counts, which the summary adds up
+# Each database is signed off with its own jobs and its own counts, which
+# the summary adds up. The two runs go one after the other: side by side,
+# at six jobs each, they outgrew the 47 GB of the build machine and the
+# kernel stopped one of them
 sign_off_counted() {
   local label=$1
   shift
@@ -138,13 +140,11 @@ sign_off_counted() {
 }
 
 sign_off_counted release-1.3 signoff/hsdsch_harq.toml "$flow_root/$variant" design.json \
-  "${SIGNOFF_ARGS:--j 4}" &
-release_13=$!
+  "${SIGNOFF_ARGS:--j 8}"
+cat "$log_dir/release-1.3.log"
 sign_off_counted release-1.4 signoff/hsdsch_harq_clock_eco.toml "$flow_root/$eco_variant" design.json \
-  "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 4}}" &
-release_14=$!
-wait "$release_13" "$release_14"
-cat "$log_dir/release-1.3.log" "$log_dir/release-1.4.log"
+  "${SIGNOFF_ECO_ARGS:-${SIGNOFF_ARGS:--j 8}}"
+cat "$log_dir/release-1.4.log"
 
 for label in release-1.3 release-1.4; do
   if [ -s "$log_dir/$label.count" ]; then
