@@ -934,10 +934,37 @@ checks and the release 1.4 sign-off run. The release run of release 1.4,
 
 Every check of the design passed, DRC and LVS among them. The record check
 failed because runs/signoff.csv had no row for the ECO configuration, whose
-run with ``--record`` inside ``make signoff`` had been stopped. A run with
-``--record`` on the same database was started afterwards and was stopped
-before it ended, so release 1.4 has no SIGNOFF PASS yet; that run and a
-new release run are the next work.
+run with ``--record`` inside ``make signoff`` had been stopped.
+
+Run r28 then ran the sign-off command alone on the same database, first
+with ``--record``, started at ``ebcfc13`` (SIGNOFF PASS, 31 passed; its figures
+were committed as the row of ``hsdsch_harq_clock_eco`` in
+runs/signoff.csv at ``50f8430``), then as the release run at ``50f8430``,
+``signoff run signoff/hsdsch_harq_clock_eco.toml -D variant=clock_eco
+--release -j 8``, in 39 minutes:
+
+::
+
+   SIGNOFF PASS hsdsch_harq_clock_eco: 32 passed; not applicable: levels, faults
+
+Its figures equal those of the release run at ``527da48``: setup func
++1.206 / +4.009 / +4.833 ns at ss / tt / ff, hold func +0.689 / +0.350 /
++0.182 ns, hold shift +0.501 / +0.219 / +0.086 ns, 83.32 mW, IR drop
+3.65 mV. Release 1.4 is signed off at ``50f8430``.
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`` at ``a165f15``, whose
+script now signs off the two releases one after the other, took 86
+minutes on the same databases (every flow stage current; the final report
+and the GDS merge of release 1.3 ran again). It ended with "signoff-all:
+14 passed, 2 failed", the two clock checks, each missing only the
+insertion at ss (4.931 ns for release 1.3, 4.861 ns for release 1.4):
+
+::
+
+   signoff-release-1.3            SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels, faults
+   signoff-release-1.4            SIGNOFF PASS hsdsch_harq_clock_eco: 32 passed; not applicable: levels, faults
+
+The machine's used memory peaked at 30.1 GB, sampled every 20 s.
 
 4.5 Open Items
 --------------

@@ -52,6 +52,7 @@ r24    ECO, signoff        +1.164    0         +0.064  n/a        0      35 cell
 r25    make signoff        +1.164    0         +0.064  0          0      46.044% final     release 1.2 rebuilt from a clean clone
 r26    routed, signoff     +1.158    0         +0.099  0          0      46.050% final     release 1.3 from the RTL; SIGNOFF PASS
 r27    ECO, signoff        +1.206    0         +0.086  n/a        0      3 cells resized   clock stages resized; insertion 4.861 ns
+r28    release run         +1.206    0         +0.086  n/a        0      3 cells resized   release 1.4 SIGNOFF PASS; SRAM pin chains
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -115,3 +116,7 @@ Row r27 is release 1.4, ``make clock-eco`` on the database that ``make
 final`` rebuilt at ``d57cda4`` (equal to run r26's), and its release run
 (setup func ss, the worst hold at ff over both modes; record
 ``r27_release_1_4.rst``).
+Row r28 is the sign-off command on run r27's database, with ``--record``
+started at ``ebcfc13``, and as the release run at ``50f8430``, and ``make
+signoff`` at ``a165f15`` (setup func ss, the worst hold at ff over both
+modes; record ``r28_release_1_4_signoff.rst``).

@@ -20,7 +20,7 @@ between them.
 
 ## Status
 
-Release 1.4 is commit `527da48`, a clock ECO (run r27) on the routed
+Release 1.4 is commit `50f8430`, a clock ECO (run r27) on the routed
 database of release 1.3, which `make final` builds from the RTL as run
 r26 did. The ECO resizes the three regional delay stages of the intake and
 readout regions from clkbuf_4 to buf_8, which brings clk_core insertion at
@@ -30,8 +30,15 @@ address and mask pins stay as built, and the kit's 0.04 ns slew limit on
 them is listed as missed: each pin is driven by a buf_4 at the pin, and
 the chain of two size-16 inverters that 0.04 ns needs at ss meets it only
 where the pin's wire stays below about 4 fF, and was not built
-(integration notes, section 9). Its release run of the sign-off command passes 31 checks and fails only the record check, because no run with `--record` of the ECO configuration has ended; `make signoff` gives SIGNOFF PASS for release 1.3 and passes every own check of both releases but the clock check. The block is not signed off: release 1.4 has no SIGNOFF PASS yet, and two targets are missed. The release notes,
-section 4, give the runs, verdicts and causes.
+(integration notes, section 9). The release run of the sign-off command
+on release 1.4 gives SIGNOFF PASS, 32 checks passed (run r28, at
+`50f8430`). `make signoff` at `a165f15` gives SIGNOFF PASS for both
+releases and passes every own check but the clock check, whose insertion
+at ss is the listed miss. Two targets
+of the specification stay missed, the clk_core insertion at ss and the
+kit's slew limit at the SRAM address and mask pins, and the notch pins
+wait for acceptance. The release notes, section 4, give the runs, verdicts
+and causes.
 
 The RTL, constraints and flow scripts of release 1.3 stay as they are
 (commit `981ddba`, with a comment of the SDC changed at `d57cda4`), and
@@ -42,8 +49,10 @@ Release 1.2 was an ECO on release 1.1's database, and its patches, scripts,
 timing models and sign-off configuration stay in `eco/` and run at commit
 `3a9b980` (release notes, section 2.5).
 
-This README's figures come from run r27 at commits `a122229` to the one
-that carries it, unless a row names another run; each row names its run.
+This README's figures come from runs r27 (the ECO) and r28 (the release
+run at `50f8430` and `make signoff` at `a165f15`, on run r27's
+databases), at commits `a122229` to the one that carries it; each row
+names its run.
 
 ## Targets and Results
 
@@ -58,27 +67,27 @@ release 1.4 and the run and commit that measured each.
 | First triple after the first TTI-buffer read | 12 cycles | 12, the largest over the bench runs (run small_regions, regions of 800 soft bits); 8 on the workload | bench, `981ddba` | met on RTL |
 | Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 85% / 70% | 12 of 12; 98.17% lines, 97.45% branches; 29 of 30 / 17 of 20 | sign-off function checks, `981ddba` | met |
 | Cells after synthesis | planned about 67,000, ceiling 70,000 | 66,404 | sign-off record, r26 and r27 | within ceiling |
-| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` in `make signoff`, r27 | met |
-| Starting utilization over the L, at placement | 45% (44.5 to 45.5%) | 44.699%; 46.050% on the final database, reported | `make check-floorplan` on `3_place` in `make signoff`, r27 | met |
+| Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` in `make signoff`, r28, `a165f15` | met |
+| Starting utilization over the L, at placement | 45% (44.5 to 45.5%) | 44.699%; 46.050% on the final database, reported | `make check-floorplan` on `3_place` in `make signoff`, r28, `a165f15` | met |
 | Flop box of each gated region (plan about 1 mm, reported) | no verdict | at placement: intake 0.52 x 1.56, readout 1.48 x 1.78, combine 1.72 x 2.13, output 0.33 x 0.79 mm | `make check-floorplan` on `3_place`, r26 | reported |
-| clk_core insertion at ss / ff | 3.5 ns | 4.861 / 1.757 ns (sign-off SPEF); release 1.3 4.931 ns, release 1.1 4.903 ns | `make clock-check` in `make signoff`, r27 | missed at ss |
-| clk_core skew at ss / ff | 0.6 ns | 0.454 / 0.153 ns (sign-off SPEF) | `make clock-check` in `make signoff`, r27 | met |
-| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.194 / 0.062 ns | `make clock-check` in `make signoff`, r27 | met |
-| Clock-pin slew at tt | 150 ps | 126 ps over 7,683 sinks | `make clock-check` in `make signoff`, r27 | met |
-| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,663 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r27 | met |
-| Gate enables, setup / hold at ss | no violation, no exception | worst +7.674 / +3.878 ns | `make clock-check` in `make signoff`, r27 | met |
-| Setup and recovery, every mode and corner | no violation | func +1.206 / +4.009 / +4.833 ns at ss / tt / ff; shift +20.449 ns or more | release run, r27, `527da48` | met |
-| Hold and removal, func, ss / tt / ff | no violation | hold +0.689 / +0.350 / +0.182 ns | release run, r27, `527da48` | met |
-| Hold, shift, ss / tt / ff | no violation | +0.501 / +0.219 / +0.086 ns | release run, r27, `527da48` | met |
-| Slew and capacitance | 1 ns; pin limits but the SRAM address and mask pins (row below) | no pin over | release run, r27, `527da48` | met |
-| SRAM address and mask pins, slew at ss | 0.04 ns (kit, 10% to 90%) | 0.115 ns at worst over 220 pins, each driven by a buf_4 at the pin; the flow's own 0.15 ns is met | `make sram-slew` in `make signoff`, r27; `make sram-pin-drive` | missed |
-| Antennas | none | none | release run, r27, `527da48` | met |
-| Routing rules | no violation | none | release run, r27, `527da48` | met |
-| DRC and LVS | no violation; match | no violation; 10 of 10 | release run, r27, `527da48` | met |
-| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.32 mW on the workload | release run, r27, `527da48` | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF FAIL, 31 passed; failed: record (no recorded row for the ECO configuration) | `signoff run --release`, r27, `527da48` | open |
-| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r27 | met |
-| Scan shift through every chain | every chain shifts | 8 chains, longest 1,277 flops | `make scan-shift` in `make signoff`, r27 | met |
+| clk_core insertion at ss / ff | 3.5 ns | 4.861 / 1.757 ns (sign-off SPEF); release 1.3 4.931 ns, release 1.1 4.903 ns | `make clock-check` in `make signoff`, r28, `a165f15` | missed at ss |
+| clk_core skew at ss / ff | 0.6 ns | 0.454 / 0.153 ns (sign-off SPEF) | `make clock-check` in `make signoff`, r28, `a165f15` | met |
+| Trunk arrivals at the four gates, ss / ff | within 0.3 ns | 0.194 / 0.062 ns | `make clock-check` in `make signoff`, r28, `a165f15` | met |
+| Clock-pin slew at tt | 150 ps | 126 ps over 7,683 sinks | `make clock-check` in `make signoff`, r28, `a165f15` | met |
+| Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,663 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r28, `a165f15` | met |
+| Gate enables, setup / hold at ss | no violation, no exception | worst +7.674 / +3.878 ns | `make clock-check` in `make signoff`, r28, `a165f15` | met |
+| Setup and recovery, every mode and corner | no violation | func +1.206 / +4.009 / +4.833 ns at ss / tt / ff; shift +20.449 ns or more | release run, r28, `50f8430` | met |
+| Hold and removal, func, ss / tt / ff | no violation | hold +0.689 / +0.350 / +0.182 ns | release run, r28, `50f8430` | met |
+| Hold, shift, ss / tt / ff | no violation | +0.501 / +0.219 / +0.086 ns | release run, r28, `50f8430` | met |
+| Slew and capacitance | 1 ns; pin limits but the SRAM address and mask pins (row below) | no pin over | release run, r28, `50f8430` | met |
+| SRAM address and mask pins, slew at ss | 0.04 ns (kit, 10% to 90%) | 0.115 ns at worst over 220 pins, each driven by a buf_4 at the pin; the flow's own 0.15 ns is met | `make sram-slew` in `make signoff`, r28, `a165f15`; `make sram-pin-drive` | missed |
+| Antennas | none | none | release run, r28, `50f8430` | met |
+| Routing rules | no violation | none | release run, r28, `50f8430` | met |
+| DRC and LVS | no violation; match | no violation; 10 of 10 | release run, r28, `50f8430` | met |
+| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.32 mW on the workload | release run, r28, `50f8430` | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 32 passed | `signoff run --release`, r28, `50f8430` | met |
+| Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r28, `a165f15` | met |
+| Scan shift through every chain | every chain shifts | 8 chains, longest 1,277 flops | `make scan-shift` in `make signoff`, r28, `a165f15` | met |
 | Notch pins accepted by the turbo decoder's owner | accepted | not accepted | integration notes, pin list | open |
 
 ## Open Items and Known Weaknesses
@@ -106,11 +115,10 @@ release 1.4 and the run and commit that measured each.
 * No repair runs after detailed routing, because the router cannot read
   back some of its own wires in a new session (DRT-1010). Every fix is made
   at global routing with margins.
-* In `make signoff` of run r27 the release 1.4 sign-off run was stopped
-  by the machine's out-of-memory killer beside the release 1.3 run; its
-  release run then ran alone on the same database (release notes,
-  section 4.4). `make signoff` ran on databases built in this checkout,
-  not as one call from a clean checkout.
+* `make signoff` at `a165f15` (run r28) ran on databases built in this
+  checkout, with every flow stage current, not from a clean checkout.
+  Its two sign-off runs now go one after the other; side by side they ran
+  out of the machine's 47 GB in run r27.
 * `make final` reruns the final report and the GDS merge of the released
   database on every call, although its inputs are unchanged.
 
