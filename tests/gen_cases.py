@@ -543,6 +543,9 @@ def errors():
     # Normal operation afterwards
     case.expect(STALE_PART, first["tag"], first["process"], first["seq"])
     case.tti(1, 500, 1, 1, 5, False, order="round")
+
+    # New data one bit below the lowest TBS
+    case.tti(0, 136, 1, 1, 0, True, pace=PACE_BURST)
     case.tti_count()
     return case
 
