@@ -973,3 +973,53 @@ The open items of release 1.4 are the clk_core insertion at ss (4.861 ns
 against 3.5 ns), the SRAM address and mask pin slew (0.115 ns against the
 kit's 0.04 ns) and the acceptance of the notch pins, all on the pending
 list. The weaknesses of release 1.3 (section 3.4) stand.
+
+=============
+5 Release 1.5
+=============
+
+Release 1.5 adds one test to the testbench and changes nothing else. Its
+RTL, constraints, flow scripts, ECO scripts, timing models and layout are
+those of release 1.4, and its sign-off configuration is release 1.4's,
+``signoff/hsdsch_harq_clock_eco.toml``.
+
+5.1 Lower Bound of the Transport Block Size
+-------------------------------------------
+
+A descriptor whose transport block size lies outside 137 to 7,298 ends
+with BAD_PARAM (interface specification, section 7). The bench sent no new
+data below 137, so a parameter unit whose lower bound read 136 passed every
+run. The errors run now ends with new data of TBS 136 on process 0, which
+must end with BAD_PARAM. In scratch copies of the checkout, the errors run
+passes on the RTL as released and fails with the bound at 136, with DONE
+reported in place of BAD_PARAM and triples sent to the decoder (record
+``r29_release_1_5.rst``).
+
+The sign-off function checks at ``9db5948`` pass with the figures of
+release 1.3: bench 18 of 18, 98.17% of lines and 97.45% of branches,
+mutants 29 of 30 and 17 of 20 in control logic.
+
+5.2 Sign-off
+------------
+
+The build folder was empty, so ``make final NUM_CORES=12`` rebuilt release
+1.3's database from the RTL at ``9db5948`` in 141 minutes, and ``make
+clock-eco`` and ``make clock-eco-handoff`` at twelve threads applied the
+release 1.4 ECO and wrote its views. The timing models written equal the
+committed ones. The release run, ``signoff run
+signoff/hsdsch_harq_clock_eco.toml -D variant=clock_eco --release -j 8``
+at ``9db5948``, took 35 minutes:
+
+::
+
+   SIGNOFF PASS hsdsch_harq_clock_eco: 32 passed; not applicable: levels, faults
+
+Its figures equal those of release 1.4 (section 4.4). Release 1.5 is
+signed off at ``9db5948``. ``make signoff`` was not run at this release,
+so the project's own checks keep their figures of run r28, on the same
+RTL, scripts and layout.
+
+5.3 Open Items
+--------------
+
+The open items and weaknesses of release 1.4 (section 4.5) stand.

@@ -53,6 +53,7 @@ r25    make signoff        +1.164    0         +0.064  0          0      46.044%
 r26    routed, signoff     +1.158    0         +0.099  0          0      46.050% final     release 1.3 from the RTL; SIGNOFF PASS
 r27    ECO, signoff        +1.206    0         +0.086  n/a        0      3 cells resized   clock stages resized; insertion 4.861 ns
 r28    release run         +1.206    0         +0.086  n/a        0      3 cells resized   release 1.4 SIGNOFF PASS; SRAM pin chains
+r29    release run         +1.206    0         +0.086  n/a        0      3 cells resized   release 1.5 SIGNOFF PASS; bench test TBS 136
 =====  ==================  ========  ========  ======  =========  =====  ================  ===========================================
 
 Records: ``r00_first_placement.rst``, ``r01_first_synthesis.rst``,
@@ -120,3 +121,7 @@ Row r28 is the sign-off command on run r27's database, with ``--record``
 started at ``ebcfc13``, and as the release run at ``50f8430``, and ``make
 signoff`` at ``a165f15`` (setup func ss, the worst hold at ff over both
 modes; record ``r28_release_1_4_signoff.rst``).
+Row r29 is release 1.5, the release run at ``9db5948`` on release 1.4's
+database rebuilt from an empty build folder by ``make final`` and ``make
+clock-eco`` (setup func ss, the worst hold at ff over both modes; record
+``r29_release_1_5.rst``).

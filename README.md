@@ -20,7 +20,13 @@ between them.
 
 ## Status
 
-Release 1.4 is commit `50f8430`, a clock ECO (run r27) on the routed
+Release 1.5 is commit `9db5948`. It keeps the RTL, scripts and layout of
+release 1.4 and adds one bench test, new data with a transport block size
+of 136, which must end with BAD_PARAM. Its release run gives SIGNOFF PASS,
+32 checks passed, on a database rebuilt from an empty build folder (run
+r29).
+
+Release 1.4 (commit `50f8430`) is a clock ECO (run r27) on the routed
 database of release 1.3, which `make final` builds from the RTL as run
 r26 did. The ECO resizes the three regional delay stages of the intake and
 readout regions from clkbuf_4 to buf_8, which brings clk_core insertion at
@@ -37,7 +43,7 @@ releases and passes every own check but the clock check, whose insertion
 at ss is the listed miss. Two targets
 of the specification stay missed, the clk_core insertion at ss and the
 kit's slew limit at the SRAM address and mask pins, and the notch pins
-wait for acceptance. The release notes, section 4, give the runs, verdicts
+wait for acceptance. The release notes, sections 4 and 5, give the runs, verdicts
 and causes.
 
 The RTL, constraints and flow scripts of release 1.3 stay as they are
@@ -49,15 +55,17 @@ Release 1.2 was an ECO on release 1.1's database, and its patches, scripts,
 timing models and sign-off configuration stay in `eco/` and run at commit
 `3a9b980` (release notes, section 2.5).
 
-This README's figures come from runs r27 (the ECO) and r28 (the release
+This README's figures come from runs r27 (the ECO), r28 (the release
 run at `50f8430` and `make signoff` at `a165f15`, on run r27's
-databases), at commits `a122229` to the one that carries it; each row
+databases) and r29 (the function checks and the release run at
+`9db5948`), at commits `a122229` to the one that carries it; each row
 names its run.
 
 ## Targets and Results
 
 The targets of the specification are listed below with the figures of
-release 1.4 and the run and commit that measured each.
+release 1.5, whose layout is release 1.4's, and the run and commit that
+measured each.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -65,7 +73,7 @@ release 1.4 and the run and commit that measured each.
 | Drain of a 7,298-bit block at three lanes | 7,400/3 + 100 = 2,566 cycles | 2,477 at most (2,476 on the workload) | bench runs drain_lanes and workload, `981ddba` | met on RTL |
 | Drain at four, five and six lanes | 1,950, 1,580, 1,333 cycles | 1,870, 1,505, 1,269 at most | `make bench-lanes LANES=4, 5, 6`, `981ddba` | met on RTL |
 | First triple after the first TTI-buffer read | 12 cycles | 12, the largest over the bench runs (run small_regions, regions of 800 soft bits); 8 on the workload | bench, `981ddba` | met on RTL |
-| Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 85% / 70% | 12 of 12; 98.17% lines, 97.45% branches; 29 of 30 / 17 of 20 | sign-off function checks, `981ddba` | met |
+| Bench runs, coverage, mutants on RTL | 12 of 12; 90%; 85% / 70% | 12 of 12; 98.17% lines, 97.45% branches; 29 of 30 / 17 of 20 | sign-off function checks, r29, `9db5948` | met |
 | Cells after synthesis | planned about 67,000, ceiling 70,000 | 66,404 | sign-off record, r26 and r27 | within ceiling |
 | Outline and die area | 3,190 x 3,077 um box, 1,276 x 1,384 um notch; 9.72 to 9.91 mm2 | as specified, 9.816 mm2 | `make check-floorplan` in `make signoff`, r28, `a165f15` | met |
 | Starting utilization over the L, at placement | 45% (44.5 to 45.5%) | 44.699%; 46.050% on the final database, reported | `make check-floorplan` on `3_place` in `make signoff`, r28, `a165f15` | met |
@@ -76,16 +84,16 @@ release 1.4 and the run and commit that measured each.
 | Clock-pin slew at tt | 150 ps | 126 ps over 7,683 sinks | `make clock-check` in `make signoff`, r28, `a165f15` | met |
 | Gating coverage | 90% of flops, all SRAM clock pins | 99.4% of 7,663 flops, 20 of 20 pins | `make clock-check` in `make signoff`, r28, `a165f15` | met |
 | Gate enables, setup / hold at ss | no violation, no exception | worst +7.674 / +3.878 ns | `make clock-check` in `make signoff`, r28, `a165f15` | met |
-| Setup and recovery, every mode and corner | no violation | func +1.206 / +4.009 / +4.833 ns at ss / tt / ff; shift +20.449 ns or more | release run, r28, `50f8430` | met |
-| Hold and removal, func, ss / tt / ff | no violation | hold +0.689 / +0.350 / +0.182 ns | release run, r28, `50f8430` | met |
-| Hold, shift, ss / tt / ff | no violation | +0.501 / +0.219 / +0.086 ns | release run, r28, `50f8430` | met |
-| Slew and capacitance | 1 ns; pin limits but the SRAM address and mask pins (row below) | no pin over | release run, r28, `50f8430` | met |
+| Setup and recovery, every mode and corner | no violation | func +1.206 / +4.009 / +4.833 ns at ss / tt / ff; shift +20.449 ns or more | release run, r29, `9db5948` | met |
+| Hold and removal, func, ss / tt / ff | no violation | hold +0.689 / +0.350 / +0.182 ns | release run, r29, `9db5948` | met |
+| Hold, shift, ss / tt / ff | no violation | +0.501 / +0.219 / +0.086 ns | release run, r29, `9db5948` | met |
+| Slew and capacitance | 1 ns; pin limits but the SRAM address and mask pins (row below) | no pin over | release run, r29, `9db5948` | met |
 | SRAM address and mask pins, slew at ss | 0.04 ns (kit, 10% to 90%) | 0.115 ns at worst over 220 pins, each driven by a buf_4 at the pin; the flow's own 0.15 ns is met | `make sram-slew` in `make signoff`, r28, `a165f15`; `make sram-pin-drive` | missed |
-| Antennas | none | none | release run, r28, `50f8430` | met |
-| Routing rules | no violation | none | release run, r28, `50f8430` | met |
-| DRC and LVS | no violation; match | no violation; 10 of 10 | release run, r28, `50f8430` | met |
-| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.32 mW on the workload | release run, r28, `50f8430` | met |
-| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 32 passed | `signoff run --release`, r28, `50f8430` | met |
+| Antennas | none | none | release run, r29, `9db5948` | met |
+| Routing rules | no violation | none | release run, r29, `9db5948` | met |
+| DRC and LVS | no violation; match | no violation; 10 of 10 | release run, r29, `9db5948` | met |
+| Grid, IR drop, RTL against the netlist, placement, macros, crossings, equivalence, structure, gate-level bench, power, clocks, timing constraints, rebuilt timing models | pass | pass; IR drop 3.65 mV (0.20%), power 83.32 mW on the workload | release run, r29, `9db5948` | met |
+| Whole `signoff run`, func and shift, every corner | SIGNOFF PASS | SIGNOFF PASS, 32 passed | `signoff run --release`, r29, `9db5948` | met |
 | Four-state reset simulation | no unknown control output | 15 control bits known in 2,440 of 2,440 samples | `make xcheck` in `make signoff`, r28, `a165f15` | met |
 | Scan shift through every chain | every chain shifts | 8 chains, longest 1,277 flops | `make scan-shift` in `make signoff`, r28, `a165f15` | met |
 | Notch pins accepted by the turbo decoder's owner | accepted | not accepted | integration notes, pin list | open |
@@ -118,7 +126,8 @@ release 1.4 and the run and commit that measured each.
 * `make signoff` at `a165f15` (run r28) ran on databases built in this
   checkout, with every flow stage current, not from a clean checkout.
   Its two sign-off runs now go one after the other; side by side they ran
-  out of the machine's 47 GB in run r27.
+  out of the machine's 47 GB in run r27. It was not run at release 1.5,
+  whose own-check figures are therefore those of run r28.
 * `make final` reruns the final report and the GDS merge of the released
   database on every call, although its inputs are unchanged.
 
