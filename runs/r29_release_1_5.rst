@@ -96,3 +96,9 @@ check) keep their figures of run r28 at ``a165f15``, whose RTL, scripts
 and layout this release keeps. The sign-off of release 1.3's configuration
 was not run with the new test. Release 1.2 runs at its own commit and does
 not carry the test.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` in a fresh clone at ``2acd3e5``, with an empty HOME and
+``NUM_CORES=3``, ended with "ci: 6 passed, 0 failed" in 18 minutes.
