@@ -360,7 +360,7 @@ below with the fix as built on main.
    * - DR-25
      - The trunk trim of the balance hook pads every gate more than 0.08 ns
        early, judged with placement parasitics at ss. That window is not the
-       one signed off (0.40 ns in the hook, 0.51 ns in the ss clock check and
+       one the sign-off checks (0.40 ns in the hook, 0.51 ns in the ss clock check and
        0.36 ns routed in run r09), and detours and the wide-wire rule change
        the long branches of run r10 (up to 2.8 mm) most.
      - Minor
@@ -512,7 +512,7 @@ sign-off and DR-46 from run r15's global routing.
        crossings bounded by one clk_core period.
      - run r11, signoff slack (hold shift at ss, tt, ff)
    * - DR-37
-     - make signoff signed off the flow's database without the repair after
+     - make signoff checked the flow's database without the repair after
        routing, and the thread count defaulted to 4 while run r10 was built
        at 8, so a rebuild did not repeat it.
      - Serious

@@ -593,9 +593,10 @@ signoff/hsdsch_harq_eco.toml -D variant=eco -j 12 --record`` at
    SIGNOFF PASS hsdsch_harq_eco: 31 passed; not applicable: levels,
    faults, record
 
-Release 1.2 is therefore signed off by the sign-off command on run r24's
-database. Its own checks are those of release 1.1, with the same miss
-(section 2.5).
+The ECO's sign-off run gives SIGNOFF PASS on run r24's database, but
+release 1.2 is not signed off, because its clock check misses the
+clk_core insertion at ss, as release 1.1's does (4.903 ns against 3.5 ns,
+section 2.5).
 
 Worst slack of run r24 by mode and corner, from the run's timing
 reports:
@@ -807,7 +808,9 @@ release 1.2 sign-off run and gave::
    SIGNOFF PASS hsdsch_harq: 31 passed; not applicable: frozen, levels, faults
 
 Release 1.3 is therefore commit ``8adda2a``, the layout of run r26, with the
-documents of the commits that follow it.
+documents of the commits that follow it. Its release run gives SIGNOFF PASS
+at ``8adda2a``, but release 1.3 is not signed off, because the clock check
+misses the clk_core insertion at ss.
 
 3.4 Open Items
 --------------
@@ -950,7 +953,9 @@ runs/signoff.csv at ``50f8430``), then as the release run at ``50f8430``,
 Its figures equal those of the release run at ``527da48``: setup func
 +1.206 / +4.009 / +4.833 ns at ss / tt / ff, hold func +0.689 / +0.350 /
 +0.182 ns, hold shift +0.501 / +0.219 / +0.086 ns, 83.32 mW, IR drop
-3.65 mV. Release 1.4 is signed off at ``50f8430``.
+3.65 mV. The release run of release 1.4 gives SIGNOFF PASS at
+``50f8430``, but release 1.4 is not signed off, because the clock check
+misses the clk_core insertion at ss (4.861 ns against 3.5 ns, below).
 
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`` at ``a165f15``, whose
 script now signs off the two releases one after the other, took 86
@@ -1014,8 +1019,10 @@ at ``9db5948``, took 35 minutes:
 
    SIGNOFF PASS hsdsch_harq_clock_eco: 32 passed; not applicable: levels, faults
 
-Its figures equal those of release 1.4 (section 4.4). Release 1.5 is
-signed off at ``9db5948``. ``make signoff`` was not run at this release,
+Its figures equal those of release 1.4 (section 4.4). The release run of
+release 1.5 gives SIGNOFF PASS at ``9db5948``, but release 1.5 is not
+signed off, because the clock check misses the clk_core insertion at ss
+(4.861 ns against 3.5 ns, run r28). ``make signoff`` was not run at this release,
 so the project's own checks keep their figures of run r28, on the same
 RTL, scripts and layout.
 

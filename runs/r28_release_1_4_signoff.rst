@@ -124,8 +124,8 @@ worst hold, in shift at ff, from the port dmd_llr[0] to
 make signoff
 ------------
 
-``scripts/signoff_all.sh`` now signs off release 1.3 and release 1.4 one
-after the other, each at the jobs that ``SIGNOFF_ARGS`` gives (eight by
+``scripts/signoff_all.sh`` now runs the sign-off command on release 1.3
+and release 1.4 one after the other, each at the jobs that ``SIGNOFF_ARGS`` gives (eight by
 default), since the two runs side by side at six jobs each were stopped
 by the kernel's out-of-memory killer in run r27. ``make signoff
 NUM_CORES=12 SIGNOFF_ARGS="-j 8"`` at ``a165f15`` ran from 16:34 to 18:01

@@ -3,8 +3,8 @@ Run r29: release 1.5, the lower bound of the transport block size
 ===========================================================================
 
 Run r29 changes no RTL, constraint, flow script or layout. It adds one
-test to the testbench and signs off release 1.4's database again with it,
-as release 1.5.
+test to the testbench and runs the sign-off command's release run on
+release 1.4's database again with it, as release 1.5.
 
 Descriptor check at TBS 136
 ---------------------------
@@ -74,7 +74,9 @@ minutes::
    SIGNOFF PASS hsdsch_harq_clock_eco: 32 passed; not applicable: levels, faults
 
 Its figures equal those of release 1.4's release run (run r28), listed
-below. Release 1.5 is signed off at ``9db5948``.
+below. The release run gives SIGNOFF PASS at ``9db5948``, but release 1.5
+is not signed off, because the clock check misses the clk_core insertion
+at ss (4.861 ns against 3.5 ns, run r28).
 
 ==========================  ==========================  ==========================
 Figure                      Run r28, ``50f8430``        Run r29, ``9db5948``

@@ -107,7 +107,8 @@ area as the cells that the ECO adds. Records:
 ``r22_saturation_eco_route.rst``, ``r23_saturation_eco_flag_buffers.rst``,
 ``r24_saturation_eco_tap_buffers.rst``.
 Row r25 is ``make signoff`` at ``3a9b980`` in a fresh clone (release 1.1
-rebuilt, the release 1.2 ECO applied, both signed off); its figures are
+rebuilt, the release 1.2 ECO applied, the sign-off command and the own
+checks run on both); its figures are
 release 1.1's sign-off run (record ``r25_make_signoff_release_1_2.rst``).
 Row r26 is the first layout of release 1.3, ``make final`` at ``981ddba``
 from an empty build folder and ``make signoff`` at ``1ab2cf6`` (setup

@@ -20,6 +20,10 @@ between them.
 
 ## Status
 
+The block is not signed off. The sign-off command's release run gives
+SIGNOFF PASS, but the clock check misses the clk_core insertion at ss, and
+the SRAM address and mask pins miss the kit's slew limit.
+
 Release 1.5 is commit `9db5948`. It keeps the RTL, scripts and layout of
 release 1.4 and adds one bench test, new data with a transport block size
 of 136, which must end with BAD_PARAM. Its release run gives SIGNOFF PASS,
@@ -38,9 +42,10 @@ the chain of two size-16 inverters that 0.04 ns needs at ss meets it only
 where the pin's wire stays below about 4 fF, and was not built
 (integration notes, section 9). The release run of the sign-off command
 on release 1.4 gives SIGNOFF PASS, 32 checks passed (run r28, at
-`50f8430`). `make signoff` at `a165f15` gives SIGNOFF PASS for both
+`50f8430`). `make signoff` at `a165f15`, on databases built in this
+checkout and not from a clean checkout, gives SIGNOFF PASS for both
 releases and passes every own check but the clock check, whose insertion
-at ss is the listed miss. Two targets
+at ss is the listed miss; it ends with "signoff-all: 14 passed, 2 failed". Two targets
 of the specification stay missed, the clk_core insertion at ss and the
 kit's slew limit at the SRAM address and mask pins, and the notch pins
 wait for acceptance. The release notes, sections 4 and 5, give the runs, verdicts
@@ -50,7 +55,8 @@ The RTL, constraints and flow scripts of release 1.3 stay as they are
 (commit `981ddba`, with a comment of the SDC changed at `d57cda4`), and
 the ECO is a script on their database (`make clock-eco`) with its own
 sign-off configuration, `signoff/hsdsch_harq_clock_eco.toml`. `make
-signoff` rebuilds release 1.3, applies the ECO, and signs off both.
+signoff` rebuilds release 1.3, applies the ECO, and runs the sign-off
+command and the own checks on both.
 Release 1.2 was an ECO on release 1.1's database, and its patches, scripts,
 timing models and sign-off configuration stay in `eco/` and run at commit
 `3a9b980` (release notes, section 2.5).
@@ -136,7 +142,8 @@ The release notes, sections 1.5, 3 and 4, list the other known weaknesses.
 ## Build, Test and Sign-off
 
 The project needs these installed tools: the `signoff` command (the
-project's sign-off; only its SIGNOFF PASS counts as signed off),
+project's sign-off; the block is signed off when `make signoff` from a
+clean checkout gives SIGNOFF PASS and every own check passes),
 OpenROAD-flow-scripts with OpenROAD, Yosys with the slang front end,
 Verilator 5, Icarus Verilog 13, KLayout, Python 3, and the sky130A PDK with
 its SRAM macros in `$PDK_ROOT`. The main commands are listed below.
